@@ -1,6 +1,6 @@
-# Timing ECO on the routed database, in the shift mode: a buffer tree for
-# scan_en, which the flow leaves unbuffered because both modes hold it
-# constant, and hold repair on the tester's inputs. Only new and resized cells
+# Timing ECO on the routed database, in the shift mode: buffer trees for
+# scan_en and test_mode, which the flow leaves unbuffered because both modes
+# hold them constant, and hold repair on the tester's inputs. Only new and resized cells
 # move, and only their nets are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -12,9 +12,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] final_rc.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# scan_en is timed here as an input, so that repair sees its slew
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 -clock [lindex [all_clocks] 0] [get_ports scan_en]
+# scan_en and test_mode are timed here as inputs, so that repair sees the
+# slew of the nets that they alone drive
+foreach port {scan_en test_mode} {
+  unset_case_analysis [get_ports $port]
+  set_input_delay 0 -clock [lindex [all_clocks] 0] [get_ports $port]
+}
 
 # parasitics of the routed wires, from the final report's extraction, since
 # extraction in this session would drop the router's patches
@@ -34,6 +37,24 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -verbose
+
+# A free test_mode makes the root mux's select a data input, so hold is
+# repaired with both constants back.
+foreach port {scan_en test_mode} {
+  set_case_analysis 1 [get_ports $port]
+}
+
+# After routing, a chain's first flop missed hold by 24 ps more than this
+# session had estimated, so the heads' clock pins get more hold uncertainty
+# than the SDC's 8 ps.
+set heads {}
+foreach port [get_ports scan_in*] {
+  foreach end [find_timing_paths -from $port -path_delay min -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend heads [get_pins -of_objects [get_cells -of_objects [get_property $end endpoint]] -filter "is_clock==1"]
+  }
+}
+utl::info FLW 931 "[llength $heads] chain heads get $::env(ECO_HEAD_MARGIN) ps more hold margin"
+set_clock_uncertainty -hold [expr 8 + $::env(ECO_HEAD_MARGIN)] $heads
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_worst_slack -min
 

@@ -14,9 +14,12 @@ SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
 # FLOW_RTL may name an exported commit (git archive) to build from instead of the checkout
 FLOW_RTL ?= $(CURDIR)
+# Detailed routing differs with the thread count, so it is pinned, and the
+# stage stamps include it.
+FLOW_THREADS ?= 12
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_WORK) \
-  RTL_DIR=$(abspath $(FLOW_RTL)) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+  RTL_DIR=$(abspath $(FLOW_RTL)) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
 RTL_FILES := $(addprefix $(FLOW_RTL)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_RTL)/design.json))
 FLOW_MACROS := fakeram_256x128 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64
@@ -48,7 +51,8 @@ $(FLOW_WORK)/macro_lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 # Each stage restarts from the database before it, and when the content of
 # its own inputs changes. A stamp holds the checksum of a stage's inputs and is
 # written only when that changes, so a new checkout or a touched file alone
-# restarts nothing.
+# restarts nothing. The checks run side by side, so each make writes its own
+# scratch copy.
 STAMPS := $(FLOW_WORK)/stamps
 SYNTH_INPUTS := $(RTL_FILES) constraints/fse_func.sdc flow/config.mk $(MACRO_LIBS)
 FLOORPLAN_HOOKS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/bumps.tcl flow/m7_reserve.tcl flow/scan_swap.tcl
@@ -60,8 +64,8 @@ FINAL_INPUTS := flow/route.mk flow/final_rc.tcl
 define stage-stamp
 $(STAMPS)/$(1): FORCE
 	@mkdir -p $$(@D)
-	@cat $(2) | sha1sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) inputs changed"; fi
+	@{ cat $(2); echo threads $(FLOW_THREADS); } | sha1sum > $$@.$$$$$$$$; \
+	  if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; echo "$(1) inputs changed"; fi
 endef
 $(eval $(call stage-stamp,synth,$(SYNTH_INPUTS)))
 $(STAMPS)/synth: $(MACRO_LIBS)

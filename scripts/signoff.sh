@@ -3,43 +3,59 @@
 # layout and the full sign-off in both modes; every step runs, and the count
 # of failed steps ends it
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff-steps
-passed=0
-failed=0
-failures=""
+steps=build/signoff-steps
+rm -rf $steps
+mkdir -p $steps
 
 step() {
   name=$1
   shift
-  echo "== $name: $*"
-  if "$@" >"build/signoff-steps/$name.log" 2>&1; then
+  echo "$*" > "$steps/$name.command"
+  date -u +%H:%M:%S > "$steps/$name.start"
+  if "$@" >"$steps/$name.log" 2>&1; then
+    echo pass > "$steps/$name.result"
+  else
+    echo FAIL > "$steps/$name.result"
+  fi
+  date -u +%H:%M:%S > "$steps/$name.end"
+}
+
+# the layout, without which nothing else can run
+step flow make final eco
+if [ "$(cat $steps/flow.result)" != pass ]; then
+  tail -n 20 $steps/flow.log
+  echo "the flow did not reach GDS"
+  exit 1
+fi
+
+# Four independent lines of checks share the cores. Within a line the steps
+# run in turn, because they share prerequisites.
+(step views make views check-lef check-lef-bad; step coupling make coupling) &
+(step ir make ir-report ir-report-bad) &
+(step scan make check-scan check-scan-bad
+ step xcheck make check-xcheck check-xcheck-bad
+ step bench-netlist make check-bench-netlist check-bench-netlist-bad
+ step slvt make check-slvt check-slvt-bad) &
+(step floorplan make check-floorplan; step signoff signoff run signoff/fse.toml -j 6) &
+wait
+
+passed=0
+failed=0
+failures=""
+for name in flow views coupling ir scan xcheck bench-netlist slvt floorplan signoff; do
+  result=$(cat "$steps/$name.result" 2>/dev/null || echo FAIL)
+  echo "== $name: $(cat "$steps/$name.command" 2>/dev/null), $(cat "$steps/$name.start" 2>/dev/null) to $(cat "$steps/$name.end" 2>/dev/null) UTC"
+  if [ "$result" = pass ]; then
     passed=$((passed + 1))
     echo "   pass"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "   FAIL, last lines of build/signoff-steps/$name.log:"
-    tail -n 20 "build/signoff-steps/$name.log" | sed 's/^/   /'
+    echo "   FAIL, last lines of $steps/$name.log:"
+    tail -n 20 "$steps/$name.log" 2>/dev/null | sed 's/^/   /'
   fi
-}
-
-# the layout, without which nothing else can run
-step flow make final eco
-if [ "$failed" -ne 0 ]; then
-  echo "the flow did not reach GDS"
-  exit 1
-fi
-
-step views make views check-lef check-lef-bad
-step coupling make coupling
-step ir make ir-report ir-report-bad
-step scan make check-scan check-scan-bad
-step xcheck make check-xcheck check-xcheck-bad
-step bench-netlist make check-bench-netlist check-bench-netlist-bad
-step slvt make check-slvt check-slvt-bad
-step floorplan make check-floorplan
-step signoff signoff run signoff/fse.toml
-grep -E '^SIGNOFF' build/signoff-steps/signoff.log
+done
+grep -E '^SIGNOFF' $steps/signoff.log
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
