@@ -38,11 +38,18 @@ remove_fillers
 global_route -start_incremental
 repair_design -verbose
 
-# A free test_mode makes the root mux's select a data input, so hold is
-# repaired with both constants back.
-foreach port {scan_en test_mode} {
-  set_case_analysis 1 [get_ports $port]
+# A free test_mode makes the root mux's select a data input, so it is held
+# again for hold repair. OpenSTA passes no clock edge through a clock gate
+# whose SE is held at 1, which would leave every gated register untimed, so
+# scan_en stays free at the gates and the scan flops' SE pins are held
+# instead. Its own paths are false here only, since both modes hold it.
+set_case_analysis 1 [get_ports test_mode]
+set scan_enables {}
+foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
+  lappend scan_enables [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
 }
+set_case_analysis 1 $scan_enables
+set_false_path -from [get_ports scan_en]
 
 # After routing, a chain's first flop missed hold by 24 ps more than this
 # session had estimated, so the heads' clock pins get more hold uncertainty
@@ -53,7 +60,10 @@ foreach port [get_ports scan_in*] {
     lappend heads [get_pins -of_objects [get_cells -of_objects [get_property $end endpoint]] -filter "is_clock==1"]
   }
 }
-utl::info FLW 931 "[llength $heads] chain heads get $::env(ECO_HEAD_MARGIN) ps more hold margin"
+if {[llength $heads] != 8} {
+  utl::error FLW 932 "found [llength $heads] chain heads, not 8"
+}
+utl::info FLW 931 "8 chain heads get $::env(ECO_HEAD_MARGIN) ps more hold margin"
 set_clock_uncertainty -hold [expr 8 + $::env(ECO_HEAD_MARGIN)] $heads
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_worst_slack -min
