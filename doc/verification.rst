@@ -78,7 +78,13 @@ places its ``INSERT`` in way 0.
 
 The testbench module writes ``test_mode`` itself, because Verilator does not
 evaluate a netlist's logic that depends on ``test_mode`` alone again when the
-class writes the pin through its virtual interface.
+class writes the pin through its virtual interface. For the same reason the
+netlist testbench (``make check-bench-netlist``) places the gate netlist under
+a shell (``tests/netlist_shell.sv``) whose process copies every other pin the
+class writes. In the routed netlist the scan mux of the chain 0 head
+``u_ingress.data_1[7]`` reads ``s_axis_tdata[7]``, ``scan_in[0]`` and
+``scan_en`` alone, so without the shell that register keeps the value it had
+at time zero.
 
 Engine order
 ------------

@@ -14,10 +14,17 @@ rm -rf "$work"
 mkdir -p "$work"
 echo "testbench on $netlist"
 
+# the netlist goes under a shell that hands the class-written pins over
+sed 's/^module fse\b/module fse_gates/' "$netlist" > "$work/netlist.v"
+if [ "$(grep -c '^module fse_gates\b' "$work/netlist.v")" != 1 ]; then
+  echo "bench figures: no module fse in $netlist"
+  exit 1
+fi
+
 bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 if ! timeout 3600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     -j "$threads" --top-module fse_tb --Mdir "$work/obj" -o bench \
-    "$cells" models/*.sv "$netlist" $bench_files > "$work/build.log" 2>&1; then
+    "$cells" models/*.sv "$work/netlist.v" tests/netlist_shell.sv $bench_files > "$work/build.log" 2>&1; then
   grep -m10 '%Error' "$work/build.log" || tail -5 "$work/build.log"
   exit 1
 fi
