@@ -145,11 +145,16 @@ and the floorplan check (`make check-floorplan`).
 
     make signoff
 
-runs every stage to GDS and the timing ECO (`make final eco`), the views,
-the coupling analysis, the IR report, the scan flush, the four-state reset
-check, the testbench on the final netlist and the SLVT and floorplan checks,
-each with its failing case, and then the full `signoff run
-signoff/fse.toml`. Every step runs, and the count of failed steps ends it.
-The flow stages restart only when the content of their inputs changes. On
-eight threads the flow took about 4 h 15 min in run 007, 2 h 9 min of it in
-detailed routing and 73 min in the ECO.
+runs every stage to GDS and the timing ECO (`make final eco`). Four lines
+of checks then run side by side, each check with its failing case:
+
+- the views and the coupling analysis,
+- the IR report,
+- the scan flush, the four-state reset check, the testbench on the final
+  netlist and the SLVT check,
+- the floorplan check and the full `signoff run signoff/fse.toml`.
+
+Every step runs, and the count of failed steps ends it. A flow stage
+restarts only when the content of its inputs or the thread count changes.
+The flow runs on 12 threads (`FLOW_THREADS`), a pinned count because
+detailed routing may differ with it.
