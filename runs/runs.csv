@@ -8,3 +8,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 007-route,bd12122,GDS (base),2.4,0,-63.1 (shift) / 5.3 (func),0,0,11928,33299
 007-eco,53dc7d4,GDS (eco),2.6,0,-13.9 (shift) / 10.1 (func),0,0,11962,33440
 008-eco-trial,53dc7d4 + trial,GDS (trial eco),3.6,0,-56.0 (shift) / 5.1 (func),0,0,11961,33428
+009-clean,b6e714b,GDS (eco),3.4,0,-1.2 (shift),0,0,n/a,33451

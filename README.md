@@ -21,15 +21,14 @@ report), `verification.rst` (runs, coverage and mutants) and
 
 ## Status
 
-Not signed off. The design is routed to GDS, the RTL is frozen at commit
-7d39db4, and the full sign-off (`signoff run signoff/fse.toml`, both modes,
-slow, typical and fast corners) passed 26 checks and failed two, which are
-now listed in `signoff/pending` (that run ended in SIGNOFF FAIL, before the
-listing). The layout figures come
-from the flow of commit 53dc7d4 (routing with the flow of bd12122, then the
-timing ECO), recorded in run 007 and `runs/signoff.csv`; the bench, coverage
-and mutant figures from the same sign-off run, whose testbench is that of
-commit 223186c.
+Not signed off. The RTL is frozen at commit 7d39db4. `make signoff` ran in
+one piece from a clean checkout of commit b6e714b (run 009, 4 h 17 min):
+every stage to GDS, the timing ECO, the views, every own check and the full
+sign-off in both modes at SS, TT and FF. That sign-off passed 26 checks,
+failed electrical only because its slew row in `signoff/pending` had nothing
+left to cover (the row is now removed), and left slack open on one
+shift-mode hold endpoint. The layout figures below come from run 009 unless
+a row names run 007, whose routed netlist before the ECO is the same.
 
 Closed:
 - specification, interface, table-update protocol and physical chapters, the
@@ -42,71 +41,59 @@ Closed:
   lines and branches covered (one unreachable arm excluded with its reason),
   30 of 30 mutants caught at the default draw, and the churn check seen to
   fail on a stalled design (`make tb-churn-bad`);
-- scan: eight chains of 636 flops, stitched by placement and flushed on the
-  final layout (`make check-scan`, and `make check-scan-bad` on a cut chain);
+- scan: eight chains of 636 to 637 flops, stitched by placement and flushed
+  on the final layout (`make check-scan`, and `make check-scan-bad`);
 - clock tree, routing on M2 to M7 with every third M7 track free, fill and
-  GDS; a timing ECO on the routed database (`make eco`);
-- in the sign-off run of the final layout: drc, lvs, routing, placement,
-  grid, macros, ir, power, gatesim, equivalence, crossings, clocks, sdc and
-  every functional-mode slack item at SS, TT and FF pass;
+  GDS; a timing ECO on the routed database (`make eco`) that removed every
+  slew miss and the scan-input hold misses of run 007;
+- in run 009's sign-off: drc, lvs, routing, placement, grid, macros, ir,
+  power, gatesim, equivalence, crossings, clocks, sdc, every electrical item
+  and every functional-mode slack item at SS, TT and FF pass;
 - hand-off views (`make views`): LEF with the reserved M7 tracks open and its
   check (`make check-lef`, `make check-lef-bad`), Liberty at SS, TT and FF
   each from a session of its own, SPEF and SDC of both modes;
 - the IR report at 1.25 times the peak workload with bumps and bump phases
-  (`make ir-report`, `make ir-report-bad`).
+  (`make ir-report`, `make ir-report-bad`);
+- the testbench on a gate netlist (`make check-bench-netlist`) passes every
+  run on run 007's ECO netlist and on the synthesis netlist (941.7 per
+  1000, 9 cycles) since commit 439a5fd, and fails on a cut output
+  (`make check-bench-netlist-bad`).
 
-Open:
-- shift-mode hold: `scan_in[6]` to `u_counters.bytes_7[33]/SI` misses by
-  13.9 ps at SS after the ECO (`signoff/pending`);
-- slew: six pins on `u_rss.u_table.chip_enable`, a net that only
-  `test_mode` drives, read 1.081 ns at SS against 0.32 (`signoff/pending`);
-  a trial ECO that freed `test_mode` for repair removed them but let three
-  shift-mode hold misses of -56 ps back (run 008), so the next round frees
-  `test_mode` while keeping the first round's order of SDC and parasitics;
+Open (each with its row in `signoff/pending`):
+- shift-mode hold: `rst_n` to `u_reset_sync.sync_meta/D` misses by 1.2 ps
+  at FF, one of 11,177 endpoints (run 009);
 - timing with the top level's bus on the reserved M7 tracks: setup at SS
-  misses by 34.6 ps on 20 stash endpoints with the coupling at 2
-  (`make coupling`, on the base layout of run 007; `signoff/pending`);
-- the testbench on the final netlist (`make check-bench-netlist`) fails on
-  the routed netlist with wrong lookup data from cycle 567 of the workload
-  run (3,445 errors), while the sign-off's own gate simulation of that layout
-  passes, and the same script passes every run on the synthesis netlist
-  (941.7 per 1000, 9 cycles); the fault lies with the clock tree and repair
-  buffers in a simulation without delays and is not found, so throughput and
-  latency on the routed netlist are not measured (`signoff/pending`);
+  misses by 33.0 ps on 18 endpoints with the coupling at 2 (`make
+  coupling`, run 009), with no repair under coupling yet;
 - the four-state reset check (`make check-xcheck`) fails on the synthesis
   and the routed netlists: `m_axis_tuser` stays unknown for four edges after
   a reset from unknown flops, while `m_axis_tvalid` is 0, because its
-  register has no reset (`signoff/pending`);
+  register has no reset;
+- the netlist testbench failed in run 009 with the script of b6e714b; the
+  fixed script has not yet run on run 009's ECO netlist;
 - a second mutant draw (`--seed 2`) catches 25 of 30, under the bar of 26;
   the five survivors change no output that any input reaches
-  (`signoff/pending`, chapter Verification);
-- `make signoff` ran in one piece from a clean checkout only at commit
-  844df49, before the ECO stage and the unread-input listing: in 5 h 31 min
-  it reproduced the routed netlist of run 007 exactly, passed the flow,
-  views, IR, scan, SLVT and floorplan steps, and failed coupling, the
-  four-state check, the netlist testbench and the sign-off (24 passed;
-  structure, slack, electrical and record failed, as in run 007's first
-  sign-off). The ECO stage has not yet run from a clean checkout.
+  (chapter Verification).
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 943 ps at SS | worst setup slack +2.6 ps (func, SS); +127 ps at TT, +189 ps at FF | sign-off, run 007 (eco) |
-| hold | 0 ps at every corner | func +10.1 ps (FF); shift -13.9 ps (SS), one endpoint | sign-off, run 007 (eco) |
+| clock | 943 ps at SS | worst setup slack +3.4 ps (func, SS) in run 009; +127 ps at TT, +189 ps at FF in run 007 | sign-off, runs 009 and 007 (eco) |
+| hold | 0 ps at every corner | func met at every corner; shift -1.2 ps (FF), one endpoint | sign-off, run 009 (eco) |
 | throughput | at least 937.5 per 1000 with one INSERT per 256 headers | 941.7 per 1000 (RTL); 952.4 with one DELETE per 256 added | sign-off bench, runs `test=workload`, `test=churn` |
 | decision latency | at most 10 cycles | 9 cycles, worst over every run (RTL) | sign-off bench |
-| throughput and latency on a netlist | as above | synthesis netlist: 941.7 per 1000, 9 cycles; routed netlist not measured | `scripts/bench_figures.sh` on the synthesis netlist of run 007 |
+| throughput and latency on a netlist | as above | 941.7 per 1000, 9 cycles on the synthesis netlist and on run 007's ECO netlist | `make check-bench-netlist` at commit 439a5fd |
 | cells | about 48,000 planned | 28,797 synthesised (26,706 logic cells), 33,440 placed, 8 stash entries | sign-off, run 007 |
 | outline | 1.5:1 at 54% | core 179.28 x 118.80 um (1.509:1), 54.00% at the floorplan, 56.7% routed | floorplan check, sign-off |
-| SLVT share | at most 28% | 305 of 33,440 cells, 0.9% | `make check-slvt`, run 007 (eco) |
-| static IR drop | at most 2.4% at peak | 1.10% (7.7 mV) at the workload's 38.1 mW | sign-off ir, run 007 (eco) |
+| SLVT share | at most 28% | 305 of 33,451 cells, 0.9% | `make check-slvt`, run 009 (eco) |
+| static IR drop | at most 2.4% at peak | 1.10% (7.7 mV) at the workload's 38.1 mW (run 007); ir passes in run 009 at 38.1 mW | sign-off ir, runs 007 and 009 |
 | IR at 1.25 times peak | at most 3% | 1.29% VDD, 1.14% VSS at the stated bump phase and within its tolerance; 2.07% at the fewest-bump phase (47.6 mW) | `make ir-report`, run 007 (eco) |
-| DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | sign-off, run 007 (eco) |
+| DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | sign-off, run 009 (eco) |
 | clock | skew and slew | skew 48 ps, latency 392 ps, clock-pin slew 49.5 ps | sign-off clocks, run 007 (eco) |
 | pins | headers west, decisions east, test and clocks south | held | `make check-floorplan` |
 | reserved M7 tracks | every third track free | obstructed in the flow; 957 corridors open in the LEF | `make check-floorplan`, `make check-lef` |
-| reserved-track coupling | setup and hold met | setup -34.6 ps at SS with the bus at 2; hold +4.5 ps at FF | `make coupling`, base layout of run 007 |
+| reserved-track coupling | setup and hold met | setup -33.0 ps at SS with the bus at 2; hold +9.6 ps at FF | `make coupling`, run 009 (eco) |
 
 ## Layout
 
