@@ -32,6 +32,10 @@ $(CHECKS_CELLS): $(KIT_MODELS)
 	test $$(grep -c 'buf #0.01' $@.tmp) -ge 60
 	mv $@.tmp $@
 
+# the models alone, built once before lines of checks that share them
+.PHONY: check-cells
+check-cells: $(CHECKS_CELLS)
+
 # scan shift through every chain
 check-scan: $(CHECKS_CELLS)
 	scripts/scan_flush.sh $(SCAN_DB) $(CHECKS)/scan $(CHECKS_CELLS)

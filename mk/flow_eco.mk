@@ -8,6 +8,11 @@ ECO_RESULTS := $(FLOW_WORK)/results/asap7/fse/$(ECO_VARIANT)
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 10
 ECO_HEAD_MARGIN ?= 30
+# the sign-off's clock slew limit at register clock pins, and the tree's buffer
+ECO_CLOCK_SLEW ?= 60
+ECO_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
+# hold uncertainty added at the pins behind a split leaf, for the leaf wire
+ECO_LEAF_MARGIN ?= 25
 ECO_INPUTS := flow/eco.tcl flow/eco_coupling.tcl flow/eco_common.tcl flow/final_rc.tcl mk/flow_eco.mk \
   scripts/views_extract.tcl scripts/coupling_spef.py
 ECO_EXTRACT = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads 1 scripts/views_extract.tcl
@@ -31,7 +36,8 @@ $(ECO_RESULTS)/7_1_coupling.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/bus_
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_coupling.tcl RUN_LOG_NAME_STEM=7_1_$(ECO_VARIANT)_coupling \
 	  ECO_INPUT_ODB=$< ECO_SPEF_LATE=$(ECO_RESULTS)/bus_2.spef ECO_SPEF_EARLY=$(ECO_RESULTS)/bus_0.spef \
 	  ECO_ODB=$@ ECO_SDC=$(CURDIR)/constraints/fse_func.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
+	  ECO_LEAF_MARGIN=$(ECO_LEAF_MARGIN)
 	test -f $@
 
 # the first round's wires, extracted as for sign-off

@@ -32,16 +32,26 @@ fi
 # every run of design.json, at the core clock's period
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$work/runs.txt"
+# The runs share nothing but the bench, so THREADS of them run at a time;
+# each leaves its exit status beside its log, and they are judged in order.
+run_one() {
+  name=$(echo "$1" | tr -d '+' | tr ' ' ',')
+  # the cell models give every flop output 10 ps, so pins move that long after the edge
+  timeout 1800 "$work/obj/bench" $1 +period_ns=$period +edge_skew_ps=10 > "$work/$name.log" 2>&1
+  echo $? > "$work/$name.status"
+}
+export -f run_one
+export work period
+tr '\n' '\0' < "$work/runs.txt" | xargs -0 -P "$threads" -I{} bash -c 'run_one "$1"' _ {}
+
 failed=0
 while read -r args; do
   name=$(echo "$args" | tr -d '+' | tr ' ' ',')
-  # the cell models give every flop output 10 ps, so pins move that long after the edge
-  timeout 1800 "$work/obj/bench" $args +period_ns=$period +edge_skew_ps=10 > "$work/$name.log" 2>&1
-  status=$?
+  status=$(cat "$work/$name.status" 2>/dev/null || echo "none")
   result=$(grep -E '^BENCH (PASS|FAIL)' "$work/$name.log" | tail -1)
   echo "$name: ${result:-no result}, exit $status"
   grep -E '^FIGURE (throughput_permille|latency_cycles) ' "$work/$name.log" | sed 's/^/  /'
-  if [ $status -ne 0 ] || [ "$result" != "BENCH PASS" ] || grep -qE '^BENCH FAIL|%Error|Assertion failed' "$work/$name.log"; then
+  if [ "$status" != 0 ] || [ "$result" != "BENCH PASS" ] || grep -qE '^BENCH FAIL|%Error|Assertion failed' "$work/$name.log"; then
     failed=1
   fi
   grep -q '^FIGURE latency_cycles ' "$work/$name.log" || { echo "  no latency figure"; failed=1; }

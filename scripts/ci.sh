@@ -22,7 +22,7 @@ step() {
 }
 
 step lock signoff lock
-step hash make tb-hash tb-hash-bad tb-churn-bad
+step hash make tb-hash tb-hash-bad tb-churn-bad tb-scan-out-bad
 step function signoff run signoff/fse.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step flow make ci-flow ci-flow-bad
 step early make ci-early

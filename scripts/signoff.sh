@@ -28,15 +28,17 @@ if [ "$(cat $steps/flow.result)" != pass ]; then
   exit 1
 fi
 
-# Four lines of checks share the cores. Within a line the steps run in turn,
+# Five lines of checks share the cores. Within a line the steps run in turn,
 # because they share prerequisites. The lines that read the views start once
 # make views has ended, since the sign-off compares the committed abstract and
 # timing models with the views just built.
+# the cell models that two lines read are built before they start
+step cells make check-cells
 (step ir make ir-report ir-report-bad) &
 (step scan make check-scan check-scan-bad
  step xcheck make check-xcheck check-xcheck-bad
- step bench-netlist make check-bench-netlist check-bench-netlist-bad
  step slvt make check-slvt check-slvt-bad) &
+(step bench-netlist make check-bench-netlist check-bench-netlist-bad) &
 step views make views
 (step lef make check-lef check-lef-bad
  step lef-committed make check-lef-committed
@@ -48,7 +50,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in flow views lef lef-committed coupling ir scan xcheck bench-netlist slvt floorplan signoff; do
+for name in flow cells views lef lef-committed coupling ir scan xcheck bench-netlist slvt floorplan signoff; do
   result=$(cat "$steps/$name.result" 2>/dev/null || echo FAIL)
   echo "== $name: $(cat "$steps/$name.command" 2>/dev/null), $(cat "$steps/$name.start" 2>/dev/null) to $(cat "$steps/$name.end" 2>/dev/null) UTC"
   if [ "$result" = pass ]; then

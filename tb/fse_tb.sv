@@ -12,7 +12,6 @@ interface fse_ports;
   logic         test_mode;
   logic         scan_en;
   logic [7:0]   scan_in;
-  logic [7:0]   scan_out;
   realtime      rise_time;
   realtime      scan_rise_time;
   bit           scan_run;
@@ -126,6 +125,8 @@ class fse_bench;
   realtime      edge_skew;
 
   // test mode
+  // scan_out as the module fse_tb last saw it (see there)
+  logic [7:0]   scan_out_seen = 'x;
   bit           scan_mode;
   bit           scan_watching;
   realtime      scan_quarter;
@@ -282,8 +283,8 @@ class fse_bench;
     if (!started) begin
       return;
     end
-    if (bus.scan_out !== 8'd0) begin
-      error($sformatf("scan_out %h at edge %0d with test_mode low", bus.scan_out, u));
+    if (scan_out_seen !== 8'd0) begin
+      error($sformatf("scan_out %h at edge %0d with test_mode low", scan_out_seen, u));
     end
     check_idle_output(u);
     if (!bus.m_axis_tready) begin
@@ -2578,6 +2579,20 @@ module fse_tb;
   fse_ports bus ();
   fse_bench bench;
 
+  // scan_out is a plain net here and not a member of the interface. Verilator
+  // (5.046) raises a member's trigger at every write rather than at every
+  // change, and a netlist rewrites scan_out whenever its cone is evaluated,
+  // which sets the trigger again; with the class reading the member, the
+  // scheduler's NBA region never converged at time zero. The class reads a
+  // copy that is written only when the net changes.
+  logic [7:0] scan_out;
+
+  always @(scan_out) begin
+    if (bench != null) begin
+      bench.scan_out_seen = scan_out;
+    end
+  end
+
   fse dut (
     .clk           (bus.clk),
     .rst_n         (bus.rst_n),
@@ -2592,7 +2607,7 @@ module fse_tb;
     .test_mode     (bus.test_mode),
     .scan_en       (bus.scan_en),
     .scan_in       (bus.scan_in),
-    .scan_out      (bus.scan_out)
+    .scan_out      (scan_out)
   );
 
   // The clock is made here rather than in the class, so that every clock
@@ -2648,6 +2663,7 @@ module fse_tb;
 
   initial begin
     bench = new(bus);
+    bench.scan_out_seen = scan_out;
     bench.main();
   end
 

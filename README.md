@@ -35,8 +35,7 @@ this RTL.
 
 The sign-off of run 010 passed 24 checks, every slack, electrical, DRC,
 LVS, routing, rebuilt and goal item among them, and failed four
-(`gatesim`, `power`, `ir`, `clocks`), each now with its row in
-`signoff/pending`. Of the own checks, the flow, views, both abstract checks,
+(`gatesim`, `power`, `ir`, `clocks`). Of the own checks, the flow, views, both abstract checks,
 the coupling analysis, the scan flush, the four-state check, the testbench
 on the final netlist (12 of 12 runs), the SLVT check and the floorplan
 check passed, and the IR report stopped with the power run.
@@ -66,15 +65,32 @@ Closed since run 009:
   22,605 um2), with the cell ceiling of the specification's limits at
   58,000 for a corrected planned size of about 29,000 synthesised cells.
 
-Open (each with its row in `signoff/pending`):
-- the gate simulation of the final netlist stops at time zero in the
-  sign-off (`gatesim`, and with it `power`, `ir` and `make ir-report`):
-  Verilator's NBA region does not converge once the bench reads `scan_out`
-  at every edge. Without that one read the power run completes
-  (37.902 mW); the loop has not been found. `make check-bench-netlist`
-  passes on the same netlist under its own shell;
-- the clock slew at TT is 63.1 ps on 7 of 4,629 register clock pins, one
-  leaf of a `u_rss` row clock gate (limit 60 ps), with no repair yet.
+Open in run 010, each then with its row in `signoff/pending`:
+- the gate simulation of the final netlist stopped at time zero in the
+  sign-off (`gatesim`, and with it `power`, `ir` and `make ir-report`);
+- the clock slew at TT was 63.1 ps on 7 of 4,629 register clock pins, one
+  leaf of a `u_rss` row clock gate (limit 60 ps).
+
+Changed since run 010, to be judged by the clean-checkout run that follows
+(its rows are taken out of `signoff/pending`, since the sign-off refuses a
+row under which nothing fails):
+- the gate simulation's stop: under Verilator 5.046 a member of the bench's
+  interface raises its trigger at every write, and the netlist rewrites
+  `scan_out` whenever its cone is evaluated, so with the class reading the
+  member the NBA region never converged. `scan_out` is now a plain net of
+  the bench's top module, and the class reads a copy written when it
+  changes. Rebuilt with the sign-off's own command line on run 010's final
+  netlist, the `churn` run passed from a random start and from all ones
+  (about 6 s each); `make tb-scan-out-bad` shows that the check still fails
+  on a `scan_out` that is not 0;
+- the clock slew: the 7 pins over the limit and one more at the slow corner
+  are the far end of one 90 um leaf of `u_rss.row_clk_5`, whose buffer sits
+  beside the leaf's one other register. The functional ECO round now puts
+  such pins behind a new BUFx12 at their centroid; on run 010's base
+  layout, before routing, that left 14.3 ps at the moved pins at SS.
+  The views in `views/` are still run 010's: where the split moves the
+  timing models, the sign-off's `rebuilt` check will say so, and the views
+  are then renewed from that run.
 
 Found and listed, not judged by any check: with the bus at the bound,
 shift-mode hold misses by 33.6 ps at SS and 26.0 ps at FF on tester input
@@ -133,7 +149,8 @@ The CI runs this from a clean checkout:
     make ci
 
 It runs `signoff run signoff/fse.toml --only lock,design,bench,coverage,mutants`, the
-testbench hash and churn checks with their failing cases, the flow through
+testbench hash and churn checks with their failing cases, the failing case
+of the bench's `scan_out` check (`make tb-scan-out-bad`), the flow through
 global placement with its own checks and their failing case (`make ci-flow
 ci-flow-bad`), the early sign-off on the placed database (`make ci-early`),
 and the floorplan check (`make check-floorplan`).
@@ -144,15 +161,18 @@ and the floorplan check (`make check-floorplan`).
 
 runs every stage to GDS and the timing ECO (`make final eco`): a
 functional-mode round against the routed database extracted with the top
-level's bus, then a shift-mode round, each with its own routing. The IR
-report and the scan line start at once, the views next, and then the rest
-side by side, each check with its failing case:
+level's bus, which first splits any clock leaf whose register clock pins
+exceed the clock slew limit at the slow corner, then a shift-mode round,
+each with its own routing. The cell models of the netlist checks are built
+next; the IR report, the scan line and the netlist testbench start at once,
+the views next, and then the rest side by side, each check with its
+failing case:
 
 - the views, the abstract checks on the built and the committed LEF, and
   the coupling analysis,
 - the IR report,
-- the scan flush, the four-state reset check, the testbench on the final
-  netlist and the SLVT check,
+- the scan flush, the four-state reset check and the SLVT check,
+- the testbench on the final netlist (its runs three at a time),
 - the floorplan check and the full `signoff run signoff/fse.toml`
   (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
 
