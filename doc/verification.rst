@@ -154,6 +154,15 @@ Outside the session every run checks that ``scan_out`` is low. The session
 does not shift, because the RTL has no scan flip-flops. The chains are
 checked on the netlist by the scan flush (``make check-scan``).
 
+``scan_out`` is a plain net of the testbench module, not a member of the
+interface, and the class reads a copy that the module writes when the net
+changes. Verilator 5.046 raises the trigger of an interface member that a
+class reads at every write, changed or not, and on the final netlist the
+logic that writes ``scan_out`` was evaluated again by that trigger, so the
+gate simulation stopped at time zero with the NBA region not converging.
+``make tb-scan-out-bad`` builds the RTL with ``scan_out`` tied to ``0x5a``
+and requires the ``workload`` run to fail with the ``scan_out`` error.
+
 Decision beats inside the session are checked for their kind only, because
 their fields come from SRAM outputs that hold their last read. Every key has
 reached the ways before the session, because the reset in ``test_mode``
