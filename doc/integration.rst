@@ -345,11 +345,9 @@ Figures
 -------
 
 Every measured figure of this chapter stands here, once, with the run that
-made it. Run 009 is ``make signoff`` from a clean checkout of commit
-b6e714b, on the ECO's layout. Run 010 is the layout of the RTL changed
-after the freeze, with its ECO, views and checks from commit cc00cbf. Its
-power run did not complete, so the power and drop figures are still run
-009's, of the RTL before the change.
+made it. Run 011 is ``make signoff`` from a clean checkout of commit
+173f9fa, with its timing models committed afterwards (4c2ad57); its
+sign-off fails on setup (Open items).
 
 .. list-table::
    :header-rows: 1
@@ -358,48 +356,49 @@ power run did not complete, so the power and drop figures are still run
      - Value
      - Source
    * - power of the peak workload, one instance
-     - 38.117 mW (logic and clock 15.730, macro pins and leakage 1.687,
+     - 37.903 mW (logic and clock 15.532, macro pins and leakage 1.671,
        SRAM estimate 20.700)
-     - sign-off power and IR report, run 009
+     - sign-off power and IR report, run 011
    * - power at 1.25 times peak, one instance
-     - 47.647 mW (SRAM estimate 25.875)
-     - IR report, run 009
+     - 47.378 mW (SRAM estimate 25.875)
+     - IR report, run 011
+   * - static drop at peak
+     - VDD 1.07% (7.48 mV), VSS 0.95% (6.63 mV)
+     - sign-off ir, run 011
    * - static drop at 1.25 times peak, stated phase and within 96 nm of it
-     - VDD 1.29% (9.04 mV), VSS 1.14% (8.00 mV) of 0.70 V
-     - IR report, run 009
+     - VDD 1.25% (8.76 mV), VSS 1.14% (7.97 mV) of 0.70 V
+     - IR report, run 011
    * - share of 3% left for the package, bumps and top level's grid
-     - VDD 1.71% (11.96 mV), VSS 1.86% (13.00 mV)
+     - VDD 1.75% (12.24 mV), VSS 1.86% (13.03 mV)
      - 3% (21.0 mV) less the drop above
    * - static drop at the fewest-bump phase (26, 16) um, outside the rules
-     - VDD 2.07%, VSS 1.95%
-     - IR report, run 009
-   * - mean arrival of ``clk`` at the port registers
-     - 335 ps at SS, 239 ps at TT, 185 ps at FF
-     - sign-off clocks, run 009
-   * - worst slew in the block
-     - 295.5 ps at SS, 269.1 ps at TT, 278.5 ps at FF (limit 320 ps)
-     - sign-off electrical, run 009
+     - VDD 2.03%, VSS 1.94%
+     - IR report, run 011
+   * - mean arrival of ``clk`` at the registers
+     - 349 ps at SS, 250 ps at TT, 195 ps at FF
+     - sign-off clocks, run 011
+   * - clock-pin slew at TT
+     - 46.2 ps worst (limit 60 ps)
+     - sign-off clocks, run 011
    * - bus coupling
-     - 957 bus wires, 1,734 block nets, 3,551 capacitors, 354.9 fF
-     - ``make coupling``, run 010
+     - 957 bus wires, 1,737 block nets, 3,571 capacitors, 355.8 fF
+     - ``make coupling``, run 011
    * - func setup at SS, block alone, with the bus at 2, and at the bound
-     - +15.4 ps, +9.8 ps and +7.8 ps
-     - sign-off slack and ``make coupling``, run 010
-   * - func hold at FF with the bus at 0, and at the bound
-     - +8.9 ps and +3.2 ps
-     - ``make coupling``, run 010
+     - -12.7 ps, -15.3 ps and -25.6 ps, all on ``m_axis_tready`` into
+       ``u_egress.m_axis_tdata``
+     - sign-off slack and ``make coupling``, run 011
+   * - func hold at FF, block alone, with the bus at 0, and at the bound
+     - +11.7 ps, +12.0 ps and +10.3 ps
+     - sign-off slack and ``make coupling``, run 011
    * - shift hold at FF, block alone
-     - +7.1 ps
-     - sign-off slack, run 010
+     - +11.0 ps
+     - sign-off slack, run 011
    * - shift hold with the bus at the bound
-     - -33.6 ps at SS (183 endpoints), -26.0 ps at FF (232 endpoints)
-     - ``make coupling``, run 010
-   * - scan chains 0 to 2
-     - 579 flops each, output inverted
-     - ``make check-scan``, run 010
-   * - scan chains 3 to 7
-     - 578 flops each, output not inverted
-     - ``make check-scan``, run 010
+     - -33.9 ps at SS (175 endpoints), -19.2 ps at FF (205 endpoints)
+     - ``make coupling``, run 011
+   * - scan chains 0 to 2, and 3 to 7
+     - 579 flops each, and 578 flops each
+     - ``make check-scan``, run 011
    * - mutant draws
      - 30 of 30 and, at the second draw, 26 of 30 (bar 26)
      - ``signoff run`` mutants, RTL of commit 0e457f6
@@ -430,17 +429,16 @@ Not analysed, and estimates
 Open items
 ----------
 
-Each has its row in ``signoff/pending``, except the last, which no check
-judges.
+The first has its row in ``signoff/pending``; the second no check judges.
 
 ======================================  ================================================================
 Item                                    State
 ======================================  ================================================================
-gate simulation of the final netlist    stops at time zero in the sign-off once the bench reads
-                                        ``scan_out``, so power, IR drop and the IR report of run 010
-                                        have not run
-clock slew                              63.1 ps at TT on 7 register clock pins of one ``u_rss`` leaf,
-                                        against 60 ps
+func setup at SS, ``m_axis_tready``     -12.7 ps on 3 endpoints in run 011. The port budgets count
+                                        from the register nearest the mean clock arrival; the ECO's
+                                        clock leaf split changed which one, and the new reference
+                                        shares less clock path with the egress registers. The timing
+                                        models' ``m_axis_tready`` constraints carry the same shift
 shift-mode hold with the bus            misses at the bound on tester input paths (table of figures);
                                         the top level can avoid it by holding the bus quiet in scan
                                         shift, which this chapter does not yet require

@@ -5,15 +5,16 @@ fse,bench_latency_cycles,9
 fse,bench_throughput_permille,941.7
 fse,bench_workload_end_ns,5989
 fse,bench_workload_start_ns,3725.8
-fse,cell_area_um2,4596.11
+fse,cell_area_um2,4597.07
 fse,core_area_um2,21298.5
 fse,die_area_um2,22604.8
 fse,excepted_endpoints,4
 fse,exceptions,7
-fse,hold_slack_ns,0.007147
+fse,hold_slack_ns,0.011005
 fse,max_delays_ns,0.943
 fse,period_ns,0.943
-fse,setup_slack_ns,0.015424
+fse,power_mw,37.9028
+fse,setup_slack_ns,-0.012683
 fse,synth_cells,27570
 fse,timed_endpoints,20637
-fse,wire_length_um,229457
+fse,wire_length_um,229522

@@ -25,99 +25,79 @@ and the hand-off to the top level in `doc/integration.rst`.
 
 ## Status
 
-Not signed off, and not yet released. The figures below come from run 010
-(`runs/010-closure.rst`): the flow to the routed database from a clean
-checkout of commit 4a18d0d, then the two-round ECO, the views, every own
-check and the full sign-off in the same build from commit cc00cbf, whose
-flow inputs up to the routed database are those of 4a18d0d. One
-`make signoff` from a clean checkout of a single commit has not yet run on
-this RTL.
+Not signed off, and not released. The figures below come from run 011
+(`runs/011-release.rst`): `SIGNOFF_ARGS=--record make signoff` from a clean
+checkout of commit 173f9fa with an empty build folder (4 h 19 min to the
+sign-off's end). Its timing models were then committed (4c2ad57), and
+`signoff run signoff/fse.toml --release` ran on the same build from that
+commit. The routed database before the ECO repeats run 010's exactly.
 
-The sign-off of run 010 passed 24 checks, every slack, electrical, DRC,
-LVS, routing, rebuilt and goal item among them, and failed four
-(`gatesim`, `power`, `ir`, `clocks`). Of the own checks, the flow, views, both abstract checks,
-the coupling analysis, the scan flush, the four-state check, the testbench
-on the final netlist (12 of 12 runs), the SLVT check and the floorplan
-check passed, and the IR report stopped with the power run.
+The sign-off of run 011 passed 26 checks and failed two:
+- `slack`: func setup at SS -12.7 ps on 3 of 10,249 endpoints,
+  `m_axis_tready` into `u_egress.m_axis_tdata[59]`, `[47]` and `[62]`. The
+  port budgets count from the register that the SDC helper finds nearest
+  the mean clock arrival. The ECO's clock leaf split moved the mean by
+  0.09 ps, and the reference flipped from `u_rss.row_data_5[70]` to
+  `u_flow_match.key_way0_4[72]`, which shares less clock path with the
+  egress registers, so the derates cost about 50 ps on these paths. The
+  ECO's repair had read the SDC before the split and timed against the old
+  reference. Open, with its row in `signoff/pending`; `make coupling` fails
+  on the same paths (-15.3 ps with the bus at 2, -25.6 ps at the bound).
+- `rebuilt`: the committed timing models were run 010's. Renewed in
+  4c2ad57; the `--release` run from that commit passed `rebuilt`, and
+  failed `slack` as above and `record` (the figures file, since renewed).
 
-Closed since run 009:
-- the RTL changes after the freeze, each with its reason in the
-  specification (Changes after the freeze) and reviewed in rows 7 to 12 of
-  the design review: the output FIFO sized to the credits (9 entries), the
-  output register loaded only by a beat with `m_axis_tuser` reset, and the
-  stash key compare taken out of the stash clock-gate enables;
-- timing with the top level's bus on the reserved M7 tracks: clock nets
-  routed on M4 to M6, and an ECO round that repairs against the bound
-  (bus at 2 on late and 0 on early paths); `make coupling` passes, with
-  func setup at SS +7.8 ps and func hold at FF +3.2 ps at the bound;
-- shift-mode hold: the ECO reads the parasitics before the SDC, so its
-  port budgets count from the register that sign-off picks; +7.1 ps at FF;
-- the four-state reset check passes on the synthesis and final netlists;
-- the bench checks the reset rules (reset in mid-traffic, the first cycle
-  after reset, resets of 4 to 300 cycles from random states), the FIFO full
-  at each entry, and an `INSERT` of a present key into the stash entry
-  that the engine serves; both mutant draws meet their bars (30 of 30,
-  26 of 30);
-- the hand-off views are committed under `views/` and proved equal to the
-  rebuilt ones (`rebuilt`), and the committed abstract passes
-  `make check-lef-committed`;
-- the outline stays the one fixed at the freeze (die 183.600 x 123.120 um,
-  22,605 um2), with the cell ceiling of the specification's limits at
-  58,000 for a corrected planned size of about 29,000 synthesised cells.
+Closed in run 011:
+- the gate simulation of the final netlist, and with it power and IR: 24 of
+  24 runs pass. Under Verilator 5.046 a member of the bench's interface
+  raised its trigger at every write, and the netlist rewrote `scan_out`
+  each time its cone was evaluated, so with the class reading it the NBA
+  region never converged. `scan_out` is now a plain net of the bench's top
+  module, read by the class through a copy; `make tb-scan-out-bad` shows
+  that the check still fails on a wrong `scan_out`. Power 37.903 mW, static
+  drop 1.07% (VDD) and 0.95% (VSS) at peak, and 1.25% and 1.14% at 1.25
+  times peak (`make ir-report`);
+- the clock slew: 46.2 ps at TT worst, none over 60. The functional ECO
+  round puts register clock pins over 60 ps at the slow corner behind a new
+  clock buffer at their centroid (8 pins of one 90 um `u_rss` leaf).
 
-Open in run 010, each then with its row in `signoff/pending`:
-- the gate simulation of the final netlist stopped at time zero in the
-  sign-off (`gatesim`, and with it `power`, `ir` and `make ir-report`);
-- the clock slew at TT was 63.1 ps on 7 of 4,629 register clock pins, one
-  leaf of a `u_rss` row clock gate (limit 60 ps).
-
-Changed since run 010, to be judged by the clean-checkout run that follows
-(its rows are taken out of `signoff/pending`, since the sign-off refuses a
-row under which nothing fails):
-- the gate simulation's stop: under Verilator 5.046 a member of the bench's
-  interface raises its trigger at every write, and the netlist rewrites
-  `scan_out` whenever its cone is evaluated, so with the class reading the
-  member the NBA region never converged. `scan_out` is now a plain net of
-  the bench's top module, and the class reads a copy written when it
-  changes. Rebuilt with the sign-off's own command line on run 010's final
-  netlist, the `churn` run passed from a random start and from all ones
-  (about 6 s each); `make tb-scan-out-bad` shows that the check still fails
-  on a `scan_out` that is not 0;
-- the clock slew: the 7 pins over the limit and one more at the slow corner
-  are the far end of one 90 um leaf of `u_rss.row_clk_5`, whose buffer sits
-  beside the leaf's one other register. The functional ECO round now puts
-  such pins behind a new BUFx12 at their centroid; on run 010's base
-  layout, before routing, that left 14.3 ps at the moved pins at SS.
-  The views in `views/` are still run 010's: where the split moves the
-  timing models, the sign-off's `rebuilt` check will say so, and the views
-  are then renewed from that run.
+Closed since run 009 and held in run 011: the RTL changes after the freeze
+(the output FIFO sized to the credits, the output register loaded only by
+a beat with `m_axis_tuser` reset, the stash key compare out of the
+clock-gate enables), each with its reason in the specification and rows 7
+to 12 of the design review; clock nets on M4 to M6; shift-mode hold
+(+11.0 ps at FF); the four-state reset check on both netlists; the bench's
+reset, FIFO and stash cases and both mutant draws; the committed abstract
+(`make check-lef-committed`); the outline fixed at the freeze (22,605 um2)
+with the cell ceiling at 58,000.
 
 Found and listed, not judged by any check: with the bus at the bound,
-shift-mode hold misses by 33.6 ps at SS and 26.0 ps at FF on tester input
-paths (`s_axis_tdata` into `u_ingress`), which the shift-mode ECO round,
+shift-mode hold misses by 33.9 ps at SS and 19.2 ps at FF (run 011) on
+tester input paths into `u_ingress`, which the shift-mode ECO round,
 reading no bus coupling, does not repair.
 
 ## Targets
 
-Figures from run 010 (commit cc00cbf) unless a row says otherwise.
+Figures from run 011 (commit 173f9fa, `runs/011-release.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 943 ps at SS | worst setup slack +15.4 ps (func, SS), +166.7 ps at TT, +231.9 ps at FF | sign-off slack |
-| hold | 0 ps at every corner | func +11.7 ps at FF; shift +7.1 ps at FF | sign-off slack |
+| clock | 943 ps at SS | worst setup slack -12.7 ps (func, SS, 3 endpoints), +136.7 ps at TT, +211.7 ps at FF | sign-off slack |
+| hold | 0 ps at every corner | func +11.7 ps at FF; shift +11.0 ps at FF | sign-off slack |
 | throughput | at least 937.5 per 1000 with one INSERT per 256 headers | 941.7 per 1000 (RTL); 952.4 with one DELETE per 256 added | sign-off bench |
 | decision latency | at most 10 cycles | 9 cycles, worst over every run (RTL) | sign-off bench |
-| throughput and latency on the final netlist | as above | 941.7 per 1000, 9 cycles; 12 of 12 runs pass on the ECO netlist | `make check-bench-netlist` |
-| cells | at most 58,000 (about 29,000 planned) | 27,570 synthesised (25,457 logic cells), 32,290 placed | sign-off size |
-| outline | die fixed at the freeze, 22,600 to 22,610 um2 | 183.600 x 123.120 um, 22,605 um2; 52.83% at the floorplan | sign-off goals, floorplan check |
-| SLVT share | at most 28% | 245 of 32,290 cells, 0.8% | `make check-slvt` |
-| static IR drop | at most 2.4% at peak | not run (power run stops); run 009: 1.10% at 38.1 mW | sign-off ir |
-| IR at 1.25 times peak | at most 3% | not run; run 009: 1.29% VDD, 1.14% VSS | `make ir-report` |
+| throughput and latency on the final netlist | as above | 941.7 per 1000, 9 cycles; 12 of 12 runs pass on the ECO netlist; 24 of 24 gate-level runs in the sign-off | `make check-bench-netlist`, sign-off gatesim |
+| cells | at most 58,000 (about 29,000 planned) | 27,570 synthesised (25,457 logic cells), 32,301 placed | sign-off size |
+| outline | die fixed at the freeze, 22,600 to 22,610 um2 | 183.600 x 123.120 um, 22,605 um2 | sign-off goals, floorplan check |
+| SLVT share | at most 28% | 245 of 32,301 cells, 0.8% | `make check-slvt` |
+| power | peak workload | 37.903 mW (SRAM 20.700 of it estimated) | sign-off power |
+| static IR drop | at most 2.4% at peak | 1.07% VDD, 0.95% VSS | sign-off ir |
+| IR at 1.25 times peak | at most 3% | 1.25% VDD, 1.14% VSS at the stated bump phase | `make ir-report` |
 | DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | sign-off |
-| clock | skew and slew | skew 57 ps, latency 414 ps, clock-pin slew 63.1 ps at TT (7 pins over 60) | sign-off clocks |
+| clock | skew and slew | skew 59 ps, latency 414 ps, clock-pin slew 46.2 ps at TT (limit 60) | sign-off clocks |
 | pins | headers west, decisions east, test and clocks south | held | `make check-floorplan` |
-| reserved M7 tracks | every third track free | obstructed in the flow; 957 corridors open in the LEF and the committed LEF | `make check-lef`, `make check-lef-committed` |
-| reserved-track coupling | setup and hold met with the bus | func: setup +7.8 ps at SS, hold +3.2 ps at FF at the bound; shift hold at the bound -33.6 ps (SS) | `make coupling` |
+| reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF | `make check-lef`, `make check-lef-committed` |
+| reserved-track coupling | setup and hold met with the bus | fails: func setup -15.3 ps with the bus at 2, -25.6 ps at the bound (SS); func hold +10.3 ps at FF at the bound; shift hold at the bound -33.9 ps (SS) | `make coupling` |
 | scan | eight balanced chains | 578 to 579 flops each, flushed | `make check-scan` |
 
 ## Layout
