@@ -3,8 +3,8 @@
 
 ``SIGNOFF_ARGS=--record make signoff`` ran from a clean checkout of commit
 173f9fa with an empty build folder, from 21:25:48 to the sign-off's end at
-01:44:45 UTC (4 h 19 min); the failing case of the netlist testbench was
-still running when this record was written. The flow ran on 12 threads.
+01:44:45 UTC (4 h 19 min); the last step, the failing case of the netlist
+testbench, passed after it. The flow ran on 12 threads.
 For its first 1 h 50 min an ECO trial on run 010's routed database shared
 the machine (four cores), which slowed detailed routing (1 h 43 min against
 1 h 34 min in run 010).
@@ -64,7 +64,7 @@ scan                  01:23 to 01:30  pass    eight chains, 578 and 579 flops
 four-state check      01:30 to 01:31  pass    synthesis and final netlists
 SLVT                  01:31           pass    245 of 32,301 cells, 0.8%
 netlist testbench     01:23 to ...    pass    12 of 12 runs, 941.7 per 1000, 9 cycles;
-                                              failing case still running
+                                              failing case passed (ended after 01:58)
 floorplan             01:26 to 01:27  pass
 sign-off              01:27 to 01:44  FAIL    26 passed; failed slack, rebuilt
 ====================  ==============  ======  ==========================================
@@ -89,7 +89,11 @@ at FF), DRC, LVS, routing, electrical and every goal. Failed::
 from this run's views (commit 4c2ad57), and ``signoff run
 signoff/fse.toml --release`` on the same build from that commit passed
 ``rebuilt`` and failed ``slack`` (the same item) and ``record`` (the
-figures file was still run 010's; it is now this run's).
+figures file was still run 010's; it is now this run's). A last
+``signoff run signoff/fse.toml -j 4`` on the same build from commit
+637b310, with the setup miss in ``signoff/pending``, read::
+
+    SIGNOFF OPEN fse (not signed off): 28 passed; open: slack; not applicable: lock, frozen, antenna, levels, faults
 
 Diagnosis of the setup miss
 ---------------------------

@@ -47,6 +47,11 @@ The sign-off of run 011 passed 26 checks and failed two:
   4c2ad57; the `--release` run from that commit passed `rebuilt`, and
   failed `slack` as above and `record` (the figures file, since renewed).
 
+A last `signoff run signoff/fse.toml` on the same build from commit 637b310
+reads `SIGNOFF OPEN`: 28 passed, `slack` open. Every own check of run 011
+passed except `make coupling` (same paths); the netlist testbench passed
+12 of 12 runs and its failing case.
+
 Closed in run 011:
 - the gate simulation of the final netlist, and with it power and IR: 24 of
   24 runs pass. Under Verilator 5.046 a member of the bench's interface
