@@ -28,22 +28,33 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x6
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Port budgets count from the registers' mean clock arrival. Sign-off and every
+# session of one corner take it as a number. OpenSTA can't give an input delay
+# by corner, so a session with both corners loaded counts from the register
+# nearest the mean (-reference_pin) instead. Its clock path is then derated
+# late and early with no reconvergence credit, which is the stricter reading.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[sta::multi_scene]} {
+  set outside [at_mean_arrival clk]
+  set mean 0
+} else {
+  set outside [list -clock clk]
+  set mean [mean_clock_arrival clk]
+}
 
 # header interface
 set header_in [get_ports {s_axis_tdata[*] s_axis_tvalid}]
-set_input_delay {*}$outside -max 380 $header_in
-set_input_delay {*}$outside -min 0 $header_in
-set_output_delay {*}$outside -max 380 [get_ports s_axis_tready]
-set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+set_input_delay {*}$outside -max [expr {380 + $mean}] $header_in
+set_input_delay {*}$outside -min [expr {0 + $mean}] $header_in
+set_output_delay {*}$outside -max [expr {380 - $mean}] [get_ports s_axis_tready]
+set_output_delay {*}$outside -min [expr {0 - $mean}] [get_ports s_axis_tready]
 
 # decision interface
 set decision_out [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tvalid}]
-set_output_delay {*}$outside -max 470 $decision_out
-set_output_delay {*}$outside -min 0 $decision_out
-set_input_delay {*}$outside -max 470 [get_ports m_axis_tready]
-set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$outside -max [expr {470 - $mean}] $decision_out
+set_output_delay {*}$outside -min [expr {0 - $mean}] $decision_out
+set_input_delay {*}$outside -max [expr {470 + $mean}] [get_ports m_axis_tready]
+set_input_delay {*}$outside -min [expr {0 + $mean}] [get_ports m_axis_tready]
 
 # reset
 # rst_n has no clock outside and feeds only the first synchroniser stage, so its

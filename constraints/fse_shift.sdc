@@ -25,13 +25,20 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x6
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# port budgets from the mean clock arrival, as in the functional mode
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival scan_clk]
+if {[sta::multi_scene]} {
+  set outside [at_mean_arrival scan_clk]
+  set mean 0
+} else {
+  set outside [list -clock scan_clk]
+  set mean [mean_clock_arrival scan_clk]
+}
 
 # every port against the tester
 set tester_in [get_ports {rst_n s_axis_tdata[*] s_axis_tvalid m_axis_tready scan_in[*]}]
-set_input_delay {*}$outside -max 3000 $tester_in
-set_input_delay {*}$outside -min 0 $tester_in
+set_input_delay {*}$outside -max [expr {3000 + $mean}] $tester_in
+set_input_delay {*}$outside -min [expr {0 + $mean}] $tester_in
 set tester_out [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tuser[*] m_axis_tvalid scan_out[*]}]
-set_output_delay {*}$outside -max 3000 $tester_out
-set_output_delay {*}$outside -min 0 $tester_out
+set_output_delay {*}$outside -max [expr {3000 - $mean}] $tester_out
+set_output_delay {*}$outside -min [expr {0 - $mean}] $tester_out
