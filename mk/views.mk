@@ -91,7 +91,7 @@ $(COUPLING_SPEFS) $(COUPLING)/spef.log &: $(VIEWS)/coupling/bus.spef scripts/cou
 # integration constraints, written out with the port budgets resolved
 $(VIEWS)/fse_%.sdc: $(VIEWS)/fse.spef constraints/fse_%.sdc scripts/views_sdc.tcl
 	@echo "views: $* constraints"
-	@VIEWS_LIBS='$(VIEWS_LIBS_ss)' VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$< VIEWS_MODE_SDC=constraints/fse_$*.sdc VIEWS_SDC=$@ \
+	@VIEWS_LIBS='$(VIEWS_LIBS_ss)' VIEWS_LIBS_FAST='$(VIEWS_LIBS_ff)' VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$< VIEWS_MODE_SDC=constraints/fse_$*.sdc VIEWS_SDC=$@ \
 	  $(VIEWS_OPENROAD) scripts/views_sdc.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -5 $(VIEWS)/sdc_$*.log; exit 1; }
 	@! grep -E '^\[ERROR' $(VIEWS)/sdc_$*.log
 	@grep -q '^create_clock' $@
