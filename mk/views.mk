@@ -176,30 +176,30 @@ coupling-runs: $(COUPLING_RUNS)
 
 # mode, corner, database, early and late SPEF, early and late read_spef factor
 coupling-run = @echo "coupling: $(1) at $(2), $(notdir $(4)) early, $(notdir $(5)) late$(if $(6), with read_spef's factors $(6) and $(7))"; \
-  VIEWS_LIBS='$(VIEWS_LIBS_$(2))' VIEWS_DB=$(3) VIEWS_SDC=$(VIEWS)/fse_$(1).sdc VIEWS_SPEF_MIN=$(4) VIEWS_SPEF_MAX=$(5) \
+  VIEWS_LIBS='$(VIEWS_LIBS_$(2))' VIEWS_DB=$(3) VIEWS_SDC=constraints/fse_$(1).sdc VIEWS_SPEF_MIN=$(4) VIEWS_SPEF_MAX=$(5) \
   VIEWS_FACTOR_MIN=$(6) VIEWS_FACTOR_MAX=$(7) VIEWS_REPORT=$@ $(VIEWS_OPENROAD) scripts/coupling_timing.tcl > $(@:.txt=.log) 2>&1 || \
   { tail -5 $(@:.txt=.log); exit 1; }
 
-$(COUPLING)/%_ss_plain.txt: $(VIEWS)/fse_%.sdc $(COUPLING)/plain.spef $(COUPLING_SCRIPTS)
+$(COUPLING)/%_ss_plain.txt: constraints/fse_%.sdc $(COUPLING)/plain.spef $(COUPLING_SCRIPTS)
 	$(call coupling-run,$*,ss,$(VIEWS_DB),$(COUPLING)/plain.spef,$(COUPLING)/plain.spef)
-$(COUPLING)/%_ff_plain.txt: $(VIEWS)/fse_%.sdc $(COUPLING)/plain.spef $(COUPLING_SCRIPTS)
+$(COUPLING)/%_ff_plain.txt: constraints/fse_%.sdc $(COUPLING)/plain.spef $(COUPLING_SCRIPTS)
 	$(call coupling-run,$*,ff,$(VIEWS_DB),$(COUPLING)/plain.spef,$(COUPLING)/plain.spef)
-$(COUPLING)/%_ss_bound.txt: $(VIEWS)/fse_%.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
+$(COUPLING)/%_ss_bound.txt: constraints/fse_%.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
 	$(call coupling-run,$*,ss,$(VIEWS_DB),$(COUPLING)/bus_0.spef,$(COUPLING)/bus_2.spef)
-$(COUPLING)/%_ff_bound.txt: $(VIEWS)/fse_%.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
+$(COUPLING)/%_ff_bound.txt: constraints/fse_%.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
 	$(call coupling-run,$*,ff,$(VIEWS_DB),$(COUPLING)/bus_0.spef,$(COUPLING)/bus_2.spef)
-$(COUPLING)/%_ss_x2.txt: $(VIEWS)/fse_%.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
+$(COUPLING)/%_ss_x2.txt: constraints/fse_%.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
 	$(call coupling-run,$*,ss,$(VIEWS_DB),$(COUPLING)/bus_2.spef,$(COUPLING)/bus_2.spef)
-$(COUPLING)/%_ff_x0.txt: $(VIEWS)/fse_%.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
+$(COUPLING)/%_ff_x0.txt: constraints/fse_%.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
 	$(call coupling-run,$*,ff,$(VIEWS_DB),$(COUPLING)/bus_0.spef,$(COUPLING)/bus_0.spef)
 
-$(COUPLING)/func_%_default.txt: $(VIEWS)/fse_func.sdc $(VIEWS)/fse.spef $(COUPLING_SCRIPTS)
+$(COUPLING)/func_%_default.txt: constraints/fse_func.sdc $(VIEWS)/fse.spef $(COUPLING_SCRIPTS)
 	$(call coupling-run,func,$*,$(VIEWS_DB),$(VIEWS)/fse.spef,$(VIEWS)/fse.spef)
 
 # The bus nets stay in the database so that the SPEF's names resolve, but
 # their own sections are dropped, because OpenSTA refuses a net without
 # connections.
-$(COUPLING)/func_%_all.txt: $(VIEWS)/fse_func.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
+$(COUPLING)/func_%_all.txt: constraints/fse_func.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
 	$(call coupling-run,func,$*,$(COUPLING)/bus.odb,$(COUPLING)/bus_keep.spef,$(COUPLING)/bus_keep.spef,0,2)
 
 coupling:

@@ -3,10 +3,6 @@ foreach lib $::env(VIEWS_LIBS) {
 }
 read_db $::env(VIEWS_DB)
 
-# the SDC goes first, because port loads set after the SPEF are timed wrongly
-read_sdc $::env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
-
 # Early paths (hold data, setup capture clock) read the min parasitics and
 # late paths the max ones. A factor scales every coupling capacitance of the
 # file as it is read.
@@ -17,14 +13,26 @@ if {$early eq $late} {
 } else {
   set reads [list [list -min {*}$early] [list -max {*}$late]]
 }
-foreach read $reads {
-  lassign $read side spef factor
-  set spef_args $side
-  if {$factor ne ""} {
-    lappend spef_args -coupling_reduction_factor $factor
+proc read_parasitics {reads} {
+  foreach read $reads {
+    lassign $read side spef factor
+    set spef_args $side
+    if {$factor ne ""} {
+      lappend spef_args -coupling_reduction_factor $factor
+    }
+    read_spef {*}$spef_args $spef
   }
-  read_spef {*}$spef_args $spef
 }
+
+# The committed SDC is read as sign-off reads it, after the parasitics,
+# because its port budgets count from the extracted clock tree. The
+# parasitics are read again after it, since port loads set after them are
+# timed wrongly.
+read_parasitics $reads
+set ::clock_tree_built 1
+source $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics $reads
 
 source [file join [file dirname [info script]] views_annotation.tcl]
 views_unannotated_loads
