@@ -235,7 +235,11 @@ Integration constraints
 netlist, the clock tree and the hand-off parasitics, and writes them out
 again as ``build/views/fse_func.sdc`` and ``build/views/fse_shift.sdc``.
 Their port delays are fixed to one register clock pin of the block
-(``-reference_pin``), so they need only the netlist.
+(``-reference_pin``), the one nearest the mean clock arrival, so they need
+only the netlist and hold at every corner. Sign-off counts the same budgets
+from the mean arrival itself. The register's clock path is derated late and
+early with no reconvergence credit, so these constraints read stricter than
+sign-off on port paths, by about 25 ps on ``m_axis_tready``.
 
 ===================  =========  =================================================================
 File                 Mode       Settings

@@ -212,7 +212,11 @@ Timing budget
 
 The budget holds at SS, 0.63 V, 100 C, with 5% on-chip variation on cells and
 nets, 10% on the SRAMs (whose views are typical only), and 28 ps of setup
-uncertainty.
+uncertainty. The outside budgets of the ports count from the mean clock
+arrival at the block's registers. Sign-off times them against that mean as a
+number. Flow sessions with both corners loaded count from the register
+nearest the mean instead, because an input delay can't differ by corner, and
+that reading is the stricter one.
 
 ==================================================  ============================================
 Path                                                Budget
