@@ -420,8 +420,8 @@ Not analysed, and estimates
   victim's, and glitches on quiet nets of the block. OpenSTA has no
   crosstalk analysis.
 * The hold arcs of the FF model take the capture clock with the bus coupling
-  at 0. The integration constraints of both modes resolve their reference
-  pin at SS, and the FF runs use it as well.
+  at 0. The integration constraints of both modes choose their reference
+  register from the hand-off SPEF read at both corners.
 * No timing of the top level has been run, with either instance, the top
   level's clock tree or the neighbours' real paths.
 * The IR analysis leaves out the bumps, the package and the top level's

@@ -12,3 +12,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 010-closure,4a18d0d + cc00cbf,GDS (eco),15.4,0,7.1 (shift) / 11.7 (func FF),0,0,n/a,32290
 010-speed-script,1f2d6cf with ABC_AREA = 0,detailed placement,-22.6,-89.0,n/a,n/a,n/a,11225,n/a
 011-release,173f9fa,GDS (eco),-12.7,-30.6,11.0 (shift) / 11.7 (func FF),0,0,n/a,32301
+012-release,c542c0b,GDS (eco),12.8,0,11.7 (shift) / 11.7 (func FF),0,0,n/a,32301

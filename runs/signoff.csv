@@ -10,11 +10,11 @@ fse,core_area_um2,21298.5
 fse,die_area_um2,22604.8
 fse,excepted_endpoints,4
 fse,exceptions,7
-fse,hold_slack_ns,0.011005
+fse,hold_slack_ns,0.011698
 fse,max_delays_ns,0.943
 fse,period_ns,0.943
 fse,power_mw,37.9028
-fse,setup_slack_ns,-0.012683
+fse,setup_slack_ns,0.012821
 fse,synth_cells,27570
 fse,timed_endpoints,20637
 fse,wire_length_um,229522
