@@ -349,9 +349,8 @@ Figures
 -------
 
 Every measured figure of this chapter stands here, once, with the run that
-made it. Run 011 is ``make signoff`` from a clean checkout of commit
-173f9fa, with its timing models committed afterwards (4c2ad57); its
-sign-off fails on setup (Open items).
+made it. Run 012 is ``make signoff`` from a clean checkout of commit
+c542c0b, and its sign-off passes.
 
 .. list-table::
    :header-rows: 1
@@ -362,47 +361,47 @@ sign-off fails on setup (Open items).
    * - power of the peak workload, one instance
      - 37.903 mW (logic and clock 15.532, macro pins and leakage 1.671,
        SRAM estimate 20.700)
-     - sign-off power and IR report, run 011
+     - sign-off power and IR report, run 012
    * - power at 1.25 times peak, one instance
      - 47.378 mW (SRAM estimate 25.875)
-     - IR report, run 011
+     - IR report, run 012
    * - static drop at peak
      - VDD 1.07% (7.48 mV), VSS 0.95% (6.63 mV)
-     - sign-off ir, run 011
+     - sign-off ir, run 012
    * - static drop at 1.25 times peak, stated phase and within 96 nm of it
      - VDD 1.25% (8.76 mV), VSS 1.14% (7.97 mV) of 0.70 V
-     - IR report, run 011
+     - IR report, run 012
    * - share of 3% left for the package, bumps and top level's grid
      - VDD 1.75% (12.24 mV), VSS 1.86% (13.03 mV)
      - 3% (21.0 mV) less the drop above
    * - static drop at the fewest-bump phase (26, 16) um, outside the rules
      - VDD 2.03%, VSS 1.94%
-     - IR report, run 011
+     - IR report, run 012
    * - mean arrival of ``clk`` at the registers
      - 349 ps at SS, 250 ps at TT, 195 ps at FF
-     - sign-off clocks, run 011
+     - sign-off clocks, run 012
    * - clock-pin slew at TT
      - 46.2 ps worst (limit 60 ps)
-     - sign-off clocks, run 011
+     - sign-off clocks, run 012
    * - bus coupling
      - 957 bus wires, 1,737 block nets, 3,571 capacitors, 355.8 fF
-     - ``make coupling``, run 011
+     - ``make coupling``, run 012
    * - func setup at SS, block alone, with the bus at 2, and at the bound
-     - -12.7 ps, -15.3 ps and -25.6 ps, all on ``m_axis_tready`` into
+     - +12.8 ps, +9.4 ps and +4.8 ps, all on ``m_axis_tready`` into
        ``u_egress.m_axis_tdata``
-     - sign-off slack and ``make coupling``, run 011
+     - sign-off slack and ``make coupling``, run 012
    * - func hold at FF, block alone, with the bus at 0, and at the bound
      - +11.7 ps, +12.0 ps and +10.3 ps
-     - sign-off slack and ``make coupling``, run 011
+     - sign-off slack and ``make coupling``, run 012
    * - shift hold at FF, block alone
-     - +11.0 ps
-     - sign-off slack, run 011
+     - +11.7 ps
+     - sign-off slack, run 012
    * - shift hold with the bus at the bound
-     - -33.9 ps at SS (175 endpoints), -19.2 ps at FF (205 endpoints)
-     - ``make coupling``, run 011
+     - +35.4 ps at SS, +10.7 ps at FF
+     - ``make coupling``, run 012
    * - scan chains 0 to 2, and 3 to 7
      - 579 flops each, and 578 flops each
-     - ``make check-scan``, run 011
+     - ``make check-scan``, run 012
    * - mutant draws
      - 30 of 30 and, at the second draw, 26 of 30 (bar 26)
      - ``signoff run`` mutants, RTL of commit 0e457f6
@@ -433,20 +432,13 @@ Not analysed, and estimates
 Open items
 ----------
 
-The first has its row in ``signoff/pending``; the second no check judges.
-
-======================================  ================================================================
-Item                                    State
-======================================  ================================================================
-func setup at SS, ``m_axis_tready``     -12.7 ps on 3 endpoints in run 011. The port budgets count
-                                        from the register nearest the mean clock arrival; the ECO's
-                                        clock leaf split changed which one, and the new reference
-                                        shares less clock path with the egress registers. The timing
-                                        models' ``m_axis_tready`` constraints carry the same shift
-shift-mode hold with the bus            misses at the bound on tester input paths (table of figures);
-                                        the top level can avoid it by holding the bus quiet in scan
-                                        shift, which this chapter does not yet require
-======================================  ================================================================
+No check of the block fails, and ``signoff/pending`` is empty. Two
+readings are reported and judged by no check. With every coupling
+capacitance of the block scaled as well as the bus's (2 on late and 0 on
+early paths), setup reads -20.0 ps at SS and hold -25.0 ps at FF (run 012),
+which is beyond the bound that this chapter asks the top level to keep. The
+top level's own timing, with both instances, its clock tree and the
+neighbours' real paths, has not been run.
 
 Hand-off files
 --------------

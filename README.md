@@ -18,77 +18,69 @@ their model check), `physical.rst` (floorplan, power grid, integration rules),
 for the top level), `ir.rst` (the IR report), `verification.rst` (runs, coverage and mutants) and
 `design_review.rst`.
 
-![Final layout of run 010: SRAM macros named, cells shaded by unit](doc/layout.png)
+![Final layout of run 012: SRAM macros named, cells shaded by unit](doc/layout.png)
 
 The global-route congestion of the same layout is in `doc/congestion.png`,
 and the hand-off to the top level in `doc/integration.rst`.
 
 ## Status
 
-Not signed off, and not released. The figures below come from run 011
-(`runs/011-release.rst`): `SIGNOFF_ARGS=--record make signoff` from a clean
-checkout of commit 173f9fa with an empty build folder (4 h 19 min to the
-sign-off's end). Its timing models were then committed (4c2ad57), and
-`signoff run signoff/fse.toml --release` ran on the same build from that
-commit. The routed database before the ECO repeats run 010's exactly.
+Release 1.0, signed off. Its sources, views and constraints are those of
+commit c542c0b, on which the clean-checkout run below was made; commit
+ad5978e adds that run's figures file (`runs/signoff.csv`) and layout
+pictures, and the commits after it add only the run's record, this README
+and the documents' figures.
 
-The sign-off of run 011 passed 26 checks and failed two:
-- `slack`: func setup at SS -12.7 ps on 3 of 10,249 endpoints,
-  `m_axis_tready` into `u_egress.m_axis_tdata[59]`, `[47]` and `[62]`. The
-  port budgets count from the register that the SDC helper finds nearest
-  the mean clock arrival. The ECO's clock leaf split moved the mean by
-  0.09 ps, and the reference flipped from `u_rss.row_data_5[70]` to
-  `u_flow_match.key_way0_4[72]`, which shares less clock path with the
-  egress registers, so the derates cost about 50 ps on these paths. The
-  ECO's repair had read the SDC before the split and timed against the old
-  reference. Open, with its row in `signoff/pending`; `make coupling` fails
-  on the same paths (-15.3 ps with the bus at 2, -25.6 ps at the bound).
-- `rebuilt`: the committed timing models were run 010's. Renewed in
-  4c2ad57; the `--release` run from that commit passed `rebuilt`, and
-  failed `slack` as above and `record` (the figures file, since renewed).
+Run 012 (`runs/012-release.rst`) is `SIGNOFF_ARGS=--record make signoff`
+from a clean checkout of c542c0b with an empty build folder, on 12 threads
+(4 h 30 min, the sign-off step ending after 3 h 57 min). Its sign-off reads `SIGNOFF PASS` (28 passed; not
+applicable: lock, frozen, antenna, levels, faults, record), and every own
+check passed, `make coupling` included. `signoff run signoff/fse.toml
+--release` on that build from ad5978e, with the locked limits compared,
+reads `SIGNOFF PASS fse: 30 passed; not applicable: frozen, antenna, levels,
+faults` (the lock 2 of 2, `record` 21 of 21). `signoff/pending` is empty, and the committed
+views equal those that the run built (`rebuilt`).
 
-A last `signoff run signoff/fse.toml` on the same build from commit 637b310
-reads `SIGNOFF OPEN`: 28 passed, `slack` open. Every own check of run 011
-passed except `make coupling` (same paths); the netlist testbench passed
-12 of 12 runs and its failing case.
+Closed in run 012: func setup at SS, which run 011 missed by 12.7 ps on
+three `m_axis_tready` paths. The port budgets counted from the register
+nearest the mean clock arrival, a near-tie among thousands of registers,
+and OpenSTA derates that register's whole clock path late and early with
+no reconvergence credit. Sign-off and every session with one corner loaded
+now count from the mean arrival as a number (`mean_clock_arrival`), which
+is what the budgets state. Sessions with both corners loaded (the flow's
+stages and the ECO) keep the register, because an input delay can't differ
+by corner, and that reading is the stricter one. The layout repeats run 011's
+exactly, and the coupling analysis reads the committed SDC as sign-off does. On the same
+paths setup reads +12.8 ps at SS, +9.4 ps with the bus at 2 and +4.8 ps at
+the bound.
 
-Closed in run 011:
-- the gate simulation of the final netlist, and with it power and IR: 24 of
-  24 runs pass. Under Verilator 5.046 a member of the bench's interface
-  raised its trigger at every write, and the netlist rewrote `scan_out`
-  each time its cone was evaluated, so with the class reading it the NBA
-  region never converged. `scan_out` is now a plain net of the bench's top
-  module, read by the class through a copy; `make tb-scan-out-bad` shows
-  that the check still fails on a wrong `scan_out`. Power 37.903 mW, static
-  drop 1.07% (VDD) and 0.95% (VSS) at peak, and 1.25% and 1.14% at 1.25
-  times peak (`make ir-report`);
-- the clock slew: 46.2 ps at TT worst, none over 60. The functional ECO
-  round puts register clock pins over 60 ps at the slow corner behind a new
-  clock buffer at their centroid (8 pins of one 90 um `u_rss` leaf).
+Held since earlier runs: the RTL changes after the freeze (the output FIFO
+sized to the credits, the output register loaded only by a beat with
+`m_axis_tuser` reset, the stash key compare out of the clock-gate enables),
+each with its reason in the specification and rows 7 to 12 of the design
+review; clock nets on M4 to M6; the clock leaf split in the ECO (clock-pin
+slew 46.2 ps at TT); the gate simulation of the final netlist; the
+four-state reset check on both netlists; the bench's reset, FIFO and stash
+cases and both mutant draws; the committed abstract; the outline fixed at
+the freeze (22,605 um2) with the cell ceiling at 58,000.
 
-Closed since run 009 and held in run 011: the RTL changes after the freeze
-(the output FIFO sized to the credits, the output register loaded only by
-a beat with `m_axis_tuser` reset, the stash key compare out of the
-clock-gate enables), each with its reason in the specification and rows 7
-to 12 of the design review; clock nets on M4 to M6; shift-mode hold
-(+11.0 ps at FF); the four-state reset check on both netlists; the bench's
-reset, FIFO and stash cases and both mutant draws; the committed abstract
-(`make check-lef-committed`); the outline fixed at the freeze (22,605 um2)
-with the cell ceiling at 58,000.
-
-Found and listed, not judged by any check: with the bus at the bound,
-shift-mode hold misses by 33.9 ps at SS and 19.2 ps at FF (run 011) on
-tester input paths into `u_ingress`, which the shift-mode ECO round,
-reading no bus coupling, does not repair.
+Open, and judged by no check:
+- every coupling capacitance of the block scaled by `read_spef` as well as
+  the bus's (2 on late and 0 on early paths, every neighbour switching
+  against its victim) reads -20.0 ps setup at SS and -25.0 ps hold at FF (run 012); the bound with the bus alone passes;
+- crosstalk beyond the bound (a bus edge faster than its victim's, glitches)
+  is not analysed, and no timing of the top level has been run;
+- the SRAM views are typical only (10% derate at SS and FF), and their
+  power (20.700 mW of 37.903) is the stated figures.
 
 ## Targets
 
-Figures from run 011 (commit 173f9fa, `runs/011-release.rst`).
+Figures from run 012 (commit c542c0b, `runs/012-release.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 943 ps at SS | worst setup slack -12.7 ps (func, SS, 3 endpoints), +136.7 ps at TT, +211.7 ps at FF | sign-off slack |
-| hold | 0 ps at every corner | func +11.7 ps at FF; shift +11.0 ps at FF | sign-off slack |
+| clock | 943 ps at SS | worst setup slack +12.8 ps (func, SS), +153.5 ps at TT, +224.7 ps at FF | sign-off slack |
+| hold | 0 ps at every corner | func +11.7 ps at FF; shift +11.7 ps at FF | sign-off slack |
 | throughput | at least 937.5 per 1000 with one INSERT per 256 headers | 941.7 per 1000 (RTL); 952.4 with one DELETE per 256 added | sign-off bench |
 | decision latency | at most 10 cycles | 9 cycles, worst over every run (RTL) | sign-off bench |
 | throughput and latency on the final netlist | as above | 941.7 per 1000, 9 cycles; 12 of 12 runs pass on the ECO netlist; 24 of 24 gate-level runs in the sign-off | `make check-bench-netlist`, sign-off gatesim |
@@ -102,7 +94,7 @@ Figures from run 011 (commit 173f9fa, `runs/011-release.rst`).
 | clock | skew and slew | skew 59 ps, latency 414 ps, clock-pin slew 46.2 ps at TT (limit 60) | sign-off clocks |
 | pins | headers west, decisions east, test and clocks south | held | `make check-floorplan` |
 | reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF | `make check-lef`, `make check-lef-committed` |
-| reserved-track coupling | setup and hold met with the bus | fails: func setup -15.3 ps with the bus at 2, -25.6 ps at the bound (SS); func hold +10.3 ps at FF at the bound; shift hold at the bound -33.9 ps (SS) | `make coupling` |
+| reserved-track coupling | setup and hold met with the bus | met: func setup +9.4 ps with the bus at 2 and +4.8 ps at the bound (SS); func hold +12.0 ps at FF, +10.3 ps at the bound; shift hold at the bound +35.4 ps (SS), +10.7 ps (FF) | `make coupling` |
 | scan | eight balanced chains | 578 to 579 flops each, flushed | `make check-scan` |
 
 ## Layout
