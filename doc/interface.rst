@@ -47,7 +47,7 @@ Kind  Name              Fields
 1     ``INSERT``        ``[127:0]`` flow key, ``[159:128]`` flow action
 2     ``DELETE``        ``[127:0]`` flow key
 3     ``WRITE``         ``[159:0]`` data, ``[167:160]`` address, ``[171:168]`` table
-4     ``READ_COUNTER``  ``[7:0]`` rule, ``[8]`` counter (0 packets, 1 bytes)
+4     ``READ_COUNTER``  ``[7:0]`` rule, ``[8]`` counter (0 packets, 1 bytes), ``[9]`` clear (release 1.1)
 5-7   reserved          answered with status ``BAD_REQUEST``
 ====  ================  ==========================================================
 
@@ -174,6 +174,23 @@ action's bit on a flow hit and 0 on a miss. A flow hit adds one to the packet
 counter and the packet length to the byte counter of its rule. A miss counts
 nothing. Counters are 64 bits wide and wrap.
 
+Counter read and clear
+----------------------
+
+``READ_COUNTER`` returns the counter that bit 8 selects, with every hit of
+every descriptor accepted before it counted. From release 1.1, a
+``READ_COUNTER`` with bit 9 set returns the same beat and, in the same pass
+through the pipeline, sets that counter to zero. The rule's other counter
+keeps its value. Each hit is then counted in exactly one clearing read: a hit
+accepted before the clear is in the value that the clear returns, and a hit
+accepted after it is in the next read, whatever the spacing between them. With
+bit 9 clear the counter is not written. In release 1.0 bit 9 is ignored, like
+every other unlisted bit.
+
+Software that reuses a rule for a new flow after a ``DELETE`` can clear both
+counters with two ``READ_COUNTER`` descriptors, one with bit 8 clear and one
+with it set, and take the returned values as the old flow's totals.
+
 Flow table updates
 ------------------
 
@@ -213,6 +230,16 @@ of none accepted after it. The cases where requests meet on one resource:
      - the value includes that hit, even in the next cycle
    * - hits on one rule in consecutive cycles
      - each is counted
+   * - hit, then clearing ``READ_COUNTER`` of its rule, at any spacing
+     - the returned value includes the hit, and the counter reads zero afterwards
+   * - clearing ``READ_COUNTER``, then hit on its rule, at any spacing
+     - the hit is not in the returned value, and the next read returns it
+   * - two clearing ``READ_COUNTER`` of one counter, back to back
+     - the second returns zero plus any hit accepted between them
+   * - clearing ``READ_COUNTER`` of the packet counter, then read of the byte counter
+     - the byte counter is unchanged by the clear, and the reverse holds too
+   * - ``READ_COUNTER`` with bit 9 set while ``s_axis_tready`` is low for the sweep
+     - not accepted until the sweep ends; then it returns zero and clears zero
    * - ``WRITE`` of a VF key, VF action, RSS row or the secret, during traffic
      - descriptors after the ``WRITE`` use the new value, those before it the old
 

@@ -161,6 +161,32 @@ bypass register instead of the stale array word. ``READ_COUNTER`` uses the
 same read slot and sees every earlier update. The sweep after reset writes
 zero into every counter.
 
+From release 1.1 a ``READ_COUNTER`` with the clear bit set also writes. The
+request carries bit 9 of the descriptor to stage 5 beside the rule and the
+counter select. At edge 6 it reads the rule's two words as any read does, and
+it registers which counter it clears. The sum path gives the words unchanged,
+because a read adds nothing, and the returned beat is taken from the sums as
+before. At edge 7 both words of the rule are written, the selected one as
+zero and the other with its own value, so a clear is an update like a hit's.
+
+A clear therefore joins the bypass. A hit or read on the same rule in the
+next slot reads the array at the edge where the clear writes, so it takes its
+operands from the bypass: the cleared counter as zero and the other counter
+from the bypass register. Two slots later the array holds the cleared word.
+
+=====  ================================================================
+Edge   Counter work of a clearing read
+=====  ================================================================
+1      bits 9 and 8 and the rule captured with the descriptor
+6      both words of the rule read, or taken from the bypass; clear flags registered
+7      sums registered for the beat; selected word written as zero, the other unchanged
+8      selected sum into the counter beat register
+=====  ================================================================
+
+A hit and a clear never write at one edge, since each slot writes at its own
+edge 7. During the sweep no descriptor is accepted, so a clear waits for
+``s_axis_tready`` and then finds every counter at zero.
+
 Clocks, reset and test
 ----------------------
 
