@@ -4,7 +4,7 @@
 CLEAR_DIR := $(abspath $(BUILD))/clear
 CLEAR_SRC := $(CLEAR_DIR)/src
 CLEAR_PATCHES := $(sort $(wildcard eco/clear-*.patch))
-CLEAR_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv models/*.sv) $(CLEAR_PATCHES)
+CLEAR_SOURCES := mk/clear_src.mk design.json $(wildcard rtl/*.sv tb/*.sv models/*.sv) $(CLEAR_PATCHES)
 
 .PHONY: clear-src
 clear-src: $(CLEAR_DIR)/design.json
