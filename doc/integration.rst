@@ -5,8 +5,10 @@ The NIC top level carries two instances of ``fse``, one for each 400 GbE
 port. Each instance is a hard macro of 183.600 x 123.120 um that takes its
 supply from the package bumps directly above it, has its signal pins on the
 west, east and south edges, and lets the top level's host-interface bus cross
-it on every third M7 track. The block is not signed off, and what is still
-open is listed under Open items.
+it on every third M7 track. Release 1.0 is signed off (run 012), and what
+no check judges is listed under Open items. Release 1.1, which adds the
+counter clear as an ECO on release 1.0's layout, is described under
+Release 1.1.
 
 Placement
 ---------
@@ -300,8 +302,9 @@ this order:
 
 The minimum reset is four ``clk`` cycles of ``rst_n`` low. Descriptors in
 flight and beats waiting when the reset acts are dropped without a beat.
-``m_axis_tuser`` may be unknown while ``m_axis_tvalid`` is low after a reset,
-so the queue manager must qualify it with ``m_axis_tvalid``. In
+``m_axis_tvalid`` and ``m_axis_tuser`` are reset to zero, and
+``m_axis_tdata`` is loaded with each beat, so the queue manager must still
+qualify the data with ``m_axis_tvalid``. In
 ``test_mode`` the synchroniser is bypassed and ``rst_n`` acts directly.
 ``scan_clk`` has no reset.
 
