@@ -187,9 +187,12 @@ accepted after it is in the next read, whatever the spacing between them. With
 bit 9 clear the counter is not written. In release 1.0 bit 9 is ignored, like
 every other unlisted bit.
 
-Software that reuses a rule for a new flow after a ``DELETE`` can clear both
-counters with two ``READ_COUNTER`` descriptors, one with bit 8 clear and one
-with it set, and take the returned values as the old flow's totals.
+A clearing read returns the hits since the counter was last cleared or
+swept. Software that reuses a rule for a new flow sends two clearing
+``READ_COUNTER`` descriptors, one with bit 8 clear and one with it set, after
+the old flow's ``DELETE`` and before the ``INSERT`` that gives the rule to
+the new flow. The returned values are the old flow's totals only while no
+other flow uses the rule.
 
 Flow table updates
 ------------------
@@ -234,8 +237,8 @@ of none accepted after it. The cases where requests meet on one resource:
      - the returned value includes the hit, and the counter reads zero afterwards
    * - clearing ``READ_COUNTER``, then hit on its rule, at any spacing
      - the hit is not in the returned value, and the next read returns it
-   * - two clearing ``READ_COUNTER`` of one counter, back to back
-     - the second returns zero plus any hit accepted between them
+   * - two clearing ``READ_COUNTER`` of one counter, at any spacing
+     - the second returns the hits accepted between them, or zero
    * - clearing ``READ_COUNTER`` of the packet counter, then read of the byte counter
      - the byte counter is unchanged by the clear, and the reverse holds too
    * - ``READ_COUNTER`` with bit 9 set while ``s_axis_tready`` is low for the sweep
