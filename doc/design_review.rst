@@ -183,7 +183,7 @@ against the requirements and the plan.
      - The section Counter read and clear lets software take the values of two clearing reads after a ``DELETE`` as the old flow's totals. A ``DELETE`` of flow F with rule 9, an ``INSERT`` of flow G with rule 9, a ``LOOKUP`` that hits G, and then the two clearing reads return F's packets plus one and F's bytes plus G's length, as the Ordering table requires. The values are also wrong when another flow carries rule 9, and they count only from the rule's last clear.
      - minor
      - The sentence says that both clears are accepted after the ``DELETE`` and before the ``INSERT`` that gives the rule to a new flow, that they return the counts since the rule was last cleared, and that they are one flow's totals only while no other flow carries the rule.
-     - the chapter Interface. ``counters`` needs a case of ``DELETE``, ``INSERT`` with the same rule, a hit and both clears, which expects the hit in the returned values.
+     - the chapter Interface, and the rule-reuse sequence of ``counters`` (``DELETE``, ``INSERT`` of a new flow with the same rule, a hit, both clears)
    * - 14
      - The Ordering row for two clearing reads of one counter is written for a back-to-back pair, but its outcome counts hits accepted between them, and a back-to-back pair has none. A clear, a hit and a second clear one cycle apart (the hit takes the cleared counter from the bypass as zero, and the second clear takes the hit's sum from the bypass) is given only through the row of a clear followed by a hit.
      - minor
@@ -193,7 +193,7 @@ against the requirements and the plan.
      - Counter pipeline with the clear. A hit and a clear on one rule were worked through edges 5 to 8 at every spacing in both orders. A request one slot behind a clear reads the array at the clear's write edge, so it gets the old word. It then takes the cleared counter as zero, because ``use_bypass_packets_6`` or ``use_bypass_bytes_6`` is low while ``use_low_6`` and ``use_high_6`` are low, and the other counter from ``packets_7`` or ``bytes_7``. Two slots behind, the array already holds the cleared word. The beat takes ``packets_7`` and ``bytes_7``, which hold the sum ahead of the write gating, so a clear returns the value from before it. Hits through the bypass on both sides of a clear, clears back to back, a packets clear then a bytes read and the reverse, rules in both halves and the rule of the other half with the same low bits were traced. No failing case was found.
      - none
      - No change.
-     - A review simulation of the patched ``fse_counters`` under Icarus against an in-order reference: 1,200 directed checks (the cases above with the pair one to six cycles apart, on rules 5, 127, 128 and 133 and each counter) and 200,000 random slots on a few rules at five seeds (about 80,900 beats and 50,000 clears each), with resets at nine phases of a clear in flight. Every check passes. The same simulation fails release 1.0's counters and four altered copies (bypass not masked by the clear, write not zeroed, clear left out of the bypass, byte write gated by the packet flag). The full testbench with bit 9 random in every ``READ_COUNTER`` and a model that clears passes 12 of 12 runs (941.7 per 1000, 9 cycles, churn 952.4). In the bench of release 1.1, the ``counters`` trials (428 trials: nine patterns at spacings 0 to 10 on rules 5 and 200, three on the first and last rule of each half, and clears of rules never hit, with 1,543 clearing reads) and both ``random`` runs pass on the patched RTL, and the trials fail the copy that leaves the clear out of the bypass.
+     - A review simulation of the patched ``fse_counters`` under Icarus against an in-order reference: 1,200 directed checks (the cases above with the pair one to six cycles apart, on rules 5, 127, 128 and 133 and each counter) and 200,000 random slots on a few rules at five seeds (about 80,900 beats and 50,000 clears each), with resets at nine phases of a clear in flight. Every check passes. The same simulation fails release 1.0's counters and four altered copies (bypass not masked by the clear, write not zeroed, clear left out of the bypass, byte write gated by the packet flag). The full testbench with bit 9 random in every ``READ_COUNTER`` and a model that clears passes 12 of 12 runs (941.7 per 1000, 9 cycles, churn 952.4). In the bench of release 1.1, the ``counters`` trials (472 trials: ten patterns at spacings 0 to 10 on rules 5 and 200, both counters, the first and last rule of each half, and clears of rules never hit, with 1,714 clearing reads in the run) and both ``random`` runs pass on the patched RTL, and the trials fail the copy that leaves the clear out of the bypass.
    * - 16
      - Release 1.0 behaviour. With bit 9 low, ``clear`` is 0, so ``update`` equals the old ``count``, both clear flags are low, the write data equal the sums and both bypass selects equal the old ``use_bypass_6``. ``clear`` needs ``read_5``, so no other kind can set it, and the ingress, egress and slot issue are unchanged. No failing case was found.
      - none
@@ -203,7 +203,7 @@ against the requirements and the plan.
      - Reset, sweep and unknown start. The four new registers have no reset. The first core reset edge clears ``read_5``, so the clear flags and bypass selects are 0 from the second, and the minimum reset gives four core reset edges. During the sweep no operand is selected and the flags are low, so the sweep still writes zeros, and a clear in flight at reset is dropped before the sweep clears every counter. No failing case was found.
      - none
      - No change.
-     - A review copy of ``tests/xcheck_tb.sv`` on the patched RTL under Icarus from an unknown start with the minimum reset: the ``LOOKUP`` beat is known, and four reads of rule 0 after it (three clearing, one plain) return known zero counter beats, with the counter control registers known. In the bench of release 1.1, the clears at the end of the sweep in ``counters`` and ``reset_phase``, whose first access after a reset includes a clearing read (125 clearing reads), pass.
+     - A review copy of ``tests/xcheck_tb.sv`` on the patched RTL under Icarus from an unknown start with the minimum reset: the ``LOOKUP`` beat is known, and four reads of rule 0 after it (three clearing, one plain) return known zero counter beats, with the counter control registers known. In the bench of release 1.1, the clear held through the sweep and the clear at the first ready cycle in ``counters``, the clearing reads at the first ready cycle in ``reset_stash``, and the random clearing reads around resets in ``reset_phase`` (125) pass.
    * - 18
      - Counter loop timing. The bypass loop (``packets_7`` and ``bytes_7`` through the operand select and the adder back to themselves) gains no gate. The write data of the four register files gain one gate after the adder. ``update`` adds a gate before ``write_low_6`` and ``write_high_6``, and the bypass selects take a third input. On run 012's final database at SS with its parasitics and the ``func`` derates, release 1.0 has +61.5 ps at the write data (``bytes_high`` read to ``bytes_low`` write), +59.1 ps at ``bytes_7``, +446 ps at the write enables and +299.5 ps at the bypass select. One gate of 25 to 40 ps leaves the write data positive, so no failing case was shown. Hold is the tighter side. The clear flags reach all 256 write-data pins through one gate, where release 1.0's shortest paths there have two (``length_6`` through two XORs and two hold buffers to ``bytes_high``, +11.7 ps at FF), so each flag path needs about 20 to 55 ps of hold delay (estimate). Release 1.0's hold repair put two of its buffers on the loop's worst setup path.
      - none
