@@ -362,3 +362,68 @@ of 165 branches (``signoff run signoff/fse.toml --only design,coverage``,
 commit 23f0ce4), against 480 of 482 and 163 of 166 before.
 On the RTL of commit 0e457f6, with the reset and FIFO cases, the same command
 gives 487 of 487 lines and 171 of 171 branches.
+
+Release 1.1
+-----------
+
+Release 1.1 runs the same twelve runs from its own copy of the bench and the
+reference model (``eco/clear-bench.patch``), on its own copy of the RTL
+(``eco/clear-rtl.patch``), both made by ``make clear-src``. The model zeroes
+the counter that bit 8 selects when it commits a ``READ_COUNTER`` with bit 9
+set, and predicts the returned value from the counter before the clear.
+
+The ``counters`` run adds 472 trials, each of which clears both counters of
+its rule, adds two hits and then places every event at a planned cycle. A
+trial fails if an event is accepted late. Once the trial ends, every hit must
+appear in exactly one clearing read or in the final plain read of both
+counters, and the model checks every beat as well.
+
+=============================================  ===========================================================
+Trials                                         Cases
+=============================================  ===========================================================
+ten patterns, spacings 0 to 10                 hit then clear, clear then hit, three hits through the
+                                               bypass then a clear and the reverse, hit-clear-hit,
+                                               hit-clear-hit-clear, two clears back to back, a clear,
+                                               a plain read and a clear of the other counter, plain
+                                               reads around a clear, a clear of each counter
+rules 5 and 200, both counters                 low and high half; the gap cycles are idle, hits on the
+                                               same row of the other half, hits on another rule of the
+                                               same half, or misses
+rules 0, 127, 128, 255                         first and last rule of each half
+rules 99 and 230                               never hit
+rule reuse                                     ``DELETE``, ``INSERT`` of a new flow with the same rule,
+                                               a hit, both clears
+sweep                                          a clear held at the pins through the sweep and one at
+                                               the first ready cycle, each accepted at the sweep's end
+                                               and returning zero
+=============================================  ===========================================================
+
+The random traffic of every run sets bit 9 on one ``READ_COUNTER`` in three,
+with random bits 252 to 10, so ``random``, ``credits``, ``reset_phase`` and
+``reset_stash`` clear too, and ``reset_stash`` makes both of its first-cycle
+``READ_COUNTER`` descriptors clearing reads. The ``counters`` run sends 1,714
+clearing reads and grows from 2,965 to 21,138 cycles, and the twelve runs
+from 122,512 to 140,641.
+
+In a copy of the project with both patches applied to ``rtl/`` and ``tb/``,
+``signoff run signoff/fse.toml --only design,bench,coverage,mutants -j 4``
+(and ``--seed 2`` for the second draw) gave, on the bench patch as committed:
+
+====================  ==============================================
+Check                 Result
+====================  ==============================================
+bench                 12 of 12 runs pass, 941.7 per 1000, 9 cycles, churn 952.4 per 1000
+coverage              492 of 492 lines, 175 of 175 branches
+mutants, first draw   30 of 30, control 20 of 20
+mutants, ``--seed 2`` 26 of 30 (two proved equivalent), control 20 of 20
+====================  ==============================================
+
+The four survivors of the second draw are those of release 1.0's list above
+(``fse_egress`` stored bit 62, ``fse_flow_match`` ``read_3``, and two in the
+insert engine's pick logic); release 1.0's bench leaves the same four on the
+patched RTL.
+
+``make clear-tb-bad`` builds two copies of the patched RTL, one whose clear
+leaves the bypass and one whose clear writes nothing, and the ``counters``
+run must fail on each. It reads 319 and 4,694 errors, the first on a clear
+followed by a hit in the next cycle, which returns the hit twice.
