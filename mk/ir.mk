@@ -8,6 +8,7 @@ IR_THREADS ?= 2
 IR_REPORT_DB ?= $(IR_RESULTS)/6_final.odb
 IR_STAGE = $(shell python3 -c 'import os, sys; print(os.path.relpath(sys.argv[1].removesuffix(".odb"), sys.argv[2]))' \
   $(abspath $(IR_REPORT_DB)) $(IR_RESULTS))
+IR_CONFIG ?= signoff/fse.toml
 IR_POWER_RUN := $(IR_WORK)/power/power/instances.tsv
 IR_POWER ?= $(IR_POWER_RUN)
 
@@ -40,13 +41,13 @@ ir-report:
 	  { echo "FAIL ir report: supply, limit or SRAM figures not read"; exit 1; }
 ifeq ($(IR_POWER),$(IR_POWER_RUN))
 	@echo "ir report: power run on $(IR_REPORT_DB)"
-	@signoff run signoff/fse.toml --only power -D stage=$(IR_STAGE) -j $(IR_THREADS) --out $(IR_WORK)/power \
+	@signoff run $(IR_CONFIG) --only power -D stage=$(IR_STAGE) -j $(IR_THREADS) --out $(IR_WORK)/power \
 	  > $(IR_WORK)/power.log 2>&1 || { tail -5 $(IR_WORK)/power.log; echo "FAIL ir report: the power run failed"; exit 1; }
 endif
 	@test -s $(IR_POWER) || { echo "FAIL ir report: $(IR_POWER) is missing"; exit 1; }
 	@rm -f $(IR_WORK)/report.txt
 	@$(IR_ENV) IR_DB=$(abspath $(IR_REPORT_DB)) IR_POWER=$(IR_POWER) IR_OUT=$(IR_WORK)/solve IR_REPORT=$(IR_WORK)/report.txt \
-	  IR_POWER_SOURCE='$(if $(filter $(IR_POWER_RUN),$(IR_POWER)),workload run of signoff/fse.toml, $(IR_POWER),$(IR_POWER))' \
+	  IR_POWER_SOURCE='$(if $(filter $(IR_POWER_RUN),$(IR_POWER)),workload run of $(IR_CONFIG), $(IR_POWER),$(IR_POWER))' \
 	  $(IR_TOOL) > $(IR_WORK)/report.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|ir report|IR REPORT)' $(IR_WORK)/report.log; \
 	  [ $$status -eq 0 ] && tail -1 $(IR_WORK)/report.txt | grep -qx 'IR REPORT PASS' || \

@@ -21,7 +21,9 @@ if [ "$(grep -c '^module fse_gates\b' "$work/netlist.v")" != 1 ]; then
   exit 1
 fi
 
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# BENCH_DESIGN may name another design.json, such as a patched copy's
+design=${BENCH_DESIGN:-design.json}
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
 if ! timeout 3600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     -j "$threads" --top-module fse_tb --Mdir "$work/obj" -o bench \
     "$cells" models/*.sv "$work/netlist.v" tests/netlist_shell.sv $bench_files > "$work/build.log" 2>&1; then
@@ -30,8 +32,8 @@ if ! timeout 3600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 fi
 
 # every run of design.json, at the core clock's period
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$work/runs.txt"
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design" > "$work/runs.txt"
 # The runs share nothing but the bench, so THREADS of them run at a time;
 # each leaves its exit status beside its log, and they are judged in order.
 run_one() {

@@ -1,6 +1,7 @@
 #!/bin/bash
 # the flow to GDS, the hand-off views, the project's own checks on the final
-# layout and the full sign-off in both modes; every step runs, and the count
+# layout and the full sign-off in both modes, for release 1.0 and then for
+# release 1.1's ECO on its final database; every step runs, and the count
 # of failed steps ends it
 cd "$(dirname "$0")/.."
 steps=build/signoff-steps
@@ -20,6 +21,16 @@ step() {
   date -u +%H:%M:%S > "$steps/$name.end"
 }
 
+# a step without the layout that it reads fails unrun
+unrun() {
+  name=$1
+  reason=$2
+  echo "not run" > "$steps/$name.command"
+  date -u +%H:%M:%S | tee "$steps/$name.start" > "$steps/$name.end"
+  echo "not run: $reason" > "$steps/$name.log"
+  echo FAIL > "$steps/$name.result"
+}
+
 # the layout, without which nothing else can run
 step flow make final eco
 if [ "$(cat $steps/flow.result)" != pass ]; then
@@ -35,22 +46,55 @@ fi
 # the cell models that two lines read are built before they start
 step cells make check-cells
 (step ir make ir-report ir-report-bad) &
+release="$!"
 (step scan make check-scan check-scan-bad
  step xcheck make check-xcheck check-xcheck-bad
  step slvt make check-slvt check-slvt-bad) &
+release="$release $!"
 (step bench-netlist make check-bench-netlist check-bench-netlist-bad) &
+bench=$!
 step views make views
 (step lef make check-lef check-lef-bad
  step lef-committed make check-lef-committed
  step coupling make coupling) &
+release="$release $!"
 # SIGNOFF_ARGS passes --record after a change that moves the main figures
 (step floorplan make check-floorplan; step signoff signoff run signoff/fse.toml -j 6 ${SIGNOFF_ARGS:-}) &
+release="$release $!"
+
+# Release 1.1's ECO routes on 12 threads, so it starts once release 1.0's
+# lines but the netlist testbench (3 threads) have ended. Its own lines
+# follow the same pattern when both have ended.
+wait $release
+step clear make clear
+wait $bench
+clear_steps="clear-cells clear-views clear-lef clear-lef-committed clear-coupling clear-ir clear-scan clear-xcheck clear-bench-netlist clear-slvt clear-tb-bad clear-floorplan clear-signoff clear-equiv"
+if [ "$(cat $steps/clear.result)" = pass ]; then
+  step clear-cells make clear-check-cells
+  (step clear-ir make clear-ir-report) &
+  (step clear-scan make clear-check-scan clear-check-scan-bad
+   step clear-xcheck make clear-check-xcheck clear-check-xcheck-bad
+   step clear-slvt make clear-check-slvt clear-check-slvt-bad) &
+  (step clear-bench-netlist make clear-check-bench-netlist clear-check-bench-netlist-bad) &
+  step clear-views make clear-views
+  (step clear-lef make clear-check-lef clear-check-lef-bad
+   step clear-lef-committed make clear-check-lef-committed
+   step clear-coupling make clear-coupling) &
+  (step clear-tb-bad make clear-tb-bad
+   step clear-floorplan make clear-check-floorplan clear-check-floorplan-bad
+   step clear-signoff signoff run signoff/fse_clear.toml -j 6 ${SIGNOFF_ARGS:-}
+   step clear-equiv make clear-equiv-rest clear-equiv-rest-bad) &
+else
+  for name in $clear_steps; do
+    unrun $name "make clear did not reach GDS"
+  done
+fi
 wait
 
 passed=0
 failed=0
 failures=""
-for name in flow cells views lef lef-committed coupling ir scan xcheck bench-netlist slvt floorplan signoff; do
+for name in flow cells views lef lef-committed coupling ir scan xcheck bench-netlist slvt floorplan signoff clear $clear_steps; do
   result=$(cat "$steps/$name.result" 2>/dev/null || echo FAIL)
   echo "== $name: $(cat "$steps/$name.command" 2>/dev/null), $(cat "$steps/$name.start" 2>/dev/null) to $(cat "$steps/$name.end" 2>/dev/null) UTC"
   if [ "$result" = pass ]; then
@@ -63,7 +107,7 @@ for name in flow cells views lef lef-committed coupling ir scan xcheck bench-net
     tail -n 20 "$steps/$name.log" 2>/dev/null | sed 's/^/   /'
   fi
 done
-grep -E '^SIGNOFF' $steps/signoff.log
+grep -hE '^SIGNOFF' $steps/signoff.log $steps/clear-signoff.log 2>/dev/null
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
