@@ -52,7 +52,6 @@ release="$!"
  step slvt make check-slvt check-slvt-bad) &
 release="$release $!"
 (step bench-netlist make check-bench-netlist check-bench-netlist-bad) &
-bench=$!
 step views make views
 (step lef make check-lef check-lef-bad
  step lef-committed make check-lef-committed
@@ -64,10 +63,9 @@ release="$release $!"
 
 # Release 1.1's ECO routes on 12 threads, so it starts once release 1.0's
 # lines but the netlist testbench (3 threads) have ended. Its own lines
-# follow the same pattern when both have ended.
+# follow the same pattern once it has ended.
 wait $release
 step clear make clear
-wait $bench
 clear_steps="clear-cells clear-views clear-lef clear-lef-committed clear-coupling clear-ir clear-scan clear-xcheck clear-bench-netlist clear-slvt clear-tb-bad clear-floorplan clear-signoff clear-equiv"
 if [ "$(cat $steps/clear.result)" = pass ]; then
   step clear-cells make clear-check-cells
