@@ -309,3 +309,20 @@ and action, and turn valid only on a miss  factor 2, setup at SS missed by 33.0 
                                            sets only the valid bit.
 =========================================  ====================================================================
 
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 adds the counter clear (Counters). Its RTL is release 1.0's with
+``eco/clear-rtl.patch`` applied to a copy by ``make clear-src``, so ``rtl/``
+stays release 1.0's and ``make signoff`` builds both. The change is taken
+into release 1.0's final layout as a functional ECO (``flow/clear_patch.tcl``):
+no new floorplan, placement, clock tree or routing from scratch.
+
+=========================================  ====================================================================
+Change                                     Reason
+=========================================  ====================================================================
+``READ_COUNTER`` bit 9 clears the counter  Software that reuses a rule for a new flow after a ``DELETE`` had
+that it reads                              to keep a base value for each counter, and a separate clear after
+                                           a read would lose the hits that arrive between the two.
+=========================================  ====================================================================
