@@ -93,27 +93,38 @@ clear-check-bench-netlist-bad: clear-src
 
 # floorplan targets
 # The ECO keeps release 1.0's floorplan and placement, so the final database
-# is held to the targets of a placed one.
+# is held to the targets of a placed one, and its routed wires to the layer
+# and reserved M7 track rules.
 CLEAR_FLOORPLAN = $(CLEAR_WORK)/floorplan
 
 clear-check-floorplan:
 	@mkdir -p $(CLEAR_FLOORPLAN)
-	@test -f $(CLEAR_DB) || { echo "FAIL placed: $(CLEAR_DB) is missing, run make clear"; exit 1; }
-	@CHECK_DB=$(CLEAR_DB) CHECK_STAGE=placed CHECK_SETTINGS='$(floorplan-settings)' \
-	  CHECK_REPORT=$(CLEAR_FLOORPLAN)/check_placed.txt $(FLOORPLAN_CHECK) > $(CLEAR_FLOORPLAN)/check_placed.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|FLOORPLAN CHECK)' $(CLEAR_FLOORPLAN)/check_placed.log; [ $$status -eq 0 ]
+	@test -f $(CLEAR_DB) || { echo "FAIL routed: $(CLEAR_DB) is missing, run make clear"; exit 1; }
+	@CHECK_DB=$(CLEAR_DB) CHECK_STAGE=routed CHECK_SETTINGS='$(floorplan-settings)' \
+	  CHECK_REPORT=$(CLEAR_FLOORPLAN)/check_routed.txt $(FLOORPLAN_CHECK) > $(CLEAR_FLOORPLAN)/check_routed.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|FLOORPLAN CHECK)' $(CLEAR_FLOORPLAN)/check_routed.log; [ $$status -eq 0 ]
 	@$(MAKE) --no-print-directory clear-check-floorplan-bad
 
-# a macro moved into the pin room of another and a header pin on the east edge
+# a macro moved into the pin room of another, a header pin on the east edge,
+# a signal segment and a via on reserved M7 tracks, a signal segment on M8 and
+# a scan input cut
 clear-check-floorplan-bad:
 	@mkdir -p $(CLEAR_FLOORPLAN)
 	@GOOD_DB=$(abspath $(CLEAR_DB)) BAD_DB=$(CLEAR_FLOORPLAN)/bad.odb \
-	  openroad -exit -no_init tests/cases/floorplan_bad.tcl > $(CLEAR_FLOORPLAN)/bad_make.log 2>&1 || \
+	  openroad -exit -no_init tests/cases/floorplan_bad.tcl > $(CLEAR_FLOORPLAN)/bad_make.log 2>&1 && \
+	  GOOD_DB=$(CLEAR_FLOORPLAN)/bad.odb BAD_DB=$(CLEAR_FLOORPLAN)/bad.odb \
+	  openroad -exit -no_init tests/cases/floorplan_routed_bad.tcl >> $(CLEAR_FLOORPLAN)/bad_make.log 2>&1 || \
 	  { echo "FAIL bad case: the spoilt database was not written"; exit 1; }
-	@if CHECK_DB=$(CLEAR_FLOORPLAN)/bad.odb CHECK_STAGE=placed CHECK_SETTINGS='$(floorplan-settings)' \
+	@if CHECK_DB=$(CLEAR_FLOORPLAN)/bad.odb CHECK_STAGE=routed CHECK_SETTINGS='$(floorplan-settings)' \
 	    CHECK_REPORT=$(CLEAR_FLOORPLAN)/check_bad.txt $(FLOORPLAN_CHECK) > $(CLEAR_FLOORPLAN)/check_bad.log 2>&1; then \
-	  echo "FAIL bad case: the check passed a moved macro and a pin on the wrong edge"; exit 1; fi
+	  echo "FAIL bad case: the check passed a moved macro, a pin on the wrong edge, wires on reserved layers and tracks and a cut chain"; exit 1; fi
 	@grep -q '^FAIL keepout:flow_action_way0:' $(CLEAR_FLOORPLAN)/check_bad.txt && \
 	  grep -q '^FAIL pins:sides: 1 on the wrong edge {s_axis_tvalid east}' $(CLEAR_FLOORPLAN)/check_bad.txt || \
 	  { echo "FAIL bad case: the check failed without naming the moved macro and pin"; exit 1; }
-	@echo "PASS bad case: $$(grep -c '^FAIL' $(CLEAR_FLOORPLAN)/check_bad.txt) items failed, the moved macro and pin among them"
+	@grep -q '^FAIL layers:signal: 1 signal shapes on M8 or M9' $(CLEAR_FLOORPLAN)/check_bad.txt && \
+	  grep -q '^FAIL m7:free: .* 2 on or beside a reserved track {scan_in\[0\] .*} {scan_in\[2\] .*}' $(CLEAR_FLOORPLAN)/check_bad.txt || \
+	  { echo "FAIL bad case: the check failed without counting the M8 segment and the M7 segment and via"; exit 1; }
+	@grep -q '^FAIL scan:chains: 8 chains .*ends at no port' $(CLEAR_FLOORPLAN)/check_bad.txt && \
+	  grep -q '^FAIL scan:flops:' $(CLEAR_FLOORPLAN)/check_bad.txt || \
+	  { echo "FAIL bad case: the check failed without finding the cut chain"; exit 1; }
+	@echo "PASS bad case: $$(grep -c '^FAIL' $(CLEAR_FLOORPLAN)/check_bad.txt) items failed, the moved macro and pin, the M8 segment, the M7 segment and via and the cut chain among them"

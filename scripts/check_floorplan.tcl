@@ -1,8 +1,9 @@
-# Holds a floorplan or placed database and the flow's settings to the
+# Holds a floorplan, placed or routed database and the flow's settings to the
 # floorplan targets. Every item prints PASS or FAIL, and the run exits 1 on
 # any failure or on an error that stops a check.
 #   CHECK_DB          database to read
-#   CHECK_STAGE       floorplan (outline and rows) or placed (scan chains)
+#   CHECK_STAGE       floorplan (outline and rows), placed (scan chains) or
+#                     routed (scan chains and signal wires)
 #   CHECK_SETTINGS    flow variables as NAME=VALUE words
 #   CHECK_REPORT      report file
 
@@ -37,6 +38,10 @@ set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan placed routed}} {
+  puts "FAIL stage: $stage, wanted floorplan, placed or routed"
+  exit 1
+}
 set m7_rule_only 1
 source [file join [file dirname [info script]] .. flow m7_reserve.tcl]
 
@@ -347,6 +352,111 @@ check pins {
     "clock, reset and test pins from x = [um $south_low] to [um $south_high] um, middle third [um $third] to [um [expr {2 * $third}]]"
 }
 
+# shapes of a routed wire on the given layers, as {layer xMin yMin xMax yMax}
+# The decoder is read directly because dbWirePathItr drops the RECT patches.
+set wire_opcodes [dict create]
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE} {
+  dict set wire_opcodes [set ::odb::dbWireDecoder_$name] $name
+}
+set wire_decoder [odb::dbWireDecoder]
+proc wire_shapes {wire layers} {
+  global wire_opcodes wire_decoder
+  set decoder $wire_decoder
+  $decoder begin $wire
+  set shapes {}
+  set start 1
+  set ndr NULL
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    switch [dict get $wire_opcodes $opcode] {
+      PATH - JUNCTION - SHORT - VWIRE {
+        set start 1
+        set ndr NULL
+        set half [expr {[$layer getWidth] / 2}]
+      }
+      RULE {
+        set rule [$decoder getRule]
+        set ndr [$rule getNonDefaultRule]
+        set half [expr {[$rule getWidth] / 2}]
+      }
+      POINT - POINT_EXT {
+        if {$opcode == $::odb::dbWireDecoder_POINT} {
+          lassign [$decoder getPoint] x y
+          set ext $half
+        } else {
+          lassign [$decoder getPoint_ext] x y ext
+          if {!$start && $x == $last_x && $y == $last_y} {
+            set last_ext $ext
+            continue
+          }
+        }
+        if {!$start && [$layer getName] in $layers} {
+          if {$x == $last_x} {
+            set low [expr {min($y, $last_y) - ($y < $last_y ? $ext : $last_ext)}]
+            set high [expr {max($y, $last_y) + ($y < $last_y ? $last_ext : $ext)}]
+            lappend shapes [list [$layer getName] [expr {$x - $half}] $low [expr {$x + $half}] $high]
+          } else {
+            set low [expr {min($x, $last_x) - ($x < $last_x ? $ext : $last_ext)}]
+            set high [expr {max($x, $last_x) + ($x < $last_x ? $last_ext : $ext)}]
+            lappend shapes [list [$layer getName] $low [expr {$y - $half}] $high [expr {$y + $half}]]
+          }
+        }
+        set start 0
+        set last_x $x
+        set last_y $y
+        set last_ext $ext
+      }
+      VIA - TECH_VIA {
+        set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        foreach box [$via getBoxes] {
+          set box_layer [$box getTechLayer]
+          if {[$box_layer getName] in $layers} {
+            lappend shapes [list [$box_layer getName] [expr {$last_x + [$box xMin]}] [expr {$last_y + [$box yMin]}] \
+              [expr {$last_x + [$box xMax]}] [expr {$last_y + [$box yMax]}]]
+          }
+        }
+        set half [expr {[$layer getWidth] / 2}]
+        if {$ndr ne "NULL" && [set rule [$ndr getLayerRule $layer]] ne "NULL"} {
+          set half [expr {[$rule getWidth] / 2}]
+        }
+        set last_ext $half
+      }
+      RECT {
+        # getRect has no Tcl form for its output arguments, so the offsets from
+        # the last point are read from the four data words at the opcode.
+        if {[$layer getName] in $layers} {
+          set id [$decoder getJunctionId]
+          lassign [lmap k {0 1 2 3} {$wire getData [expr {$id + $k}]}] x1 y1 x2 y2
+          lappend shapes [list [$layer getName] [expr {$last_x + min($x1, $x2)}] [expr {$last_y + min($y1, $y2)}] \
+            [expr {$last_x + max($x1, $x2)}] [expr {$last_y + max($y1, $y2)}]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# M7 to M9 shapes of every routed wire as {net supply layer xMin yMin xMax yMax},
+# decoded once for the layer and M7 checks
+proc routed_shapes {} {
+  global block routed
+  if {![info exists routed]} {
+    set found {}
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {$wire eq "NULL"} {
+        continue
+      }
+      set supply [expr {[$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"}]
+      foreach shape [wire_shapes $wire {M7 M8 M9}] {
+        lappend found [list [$net getName] $supply {*}$shape]
+      }
+    }
+    set routed $found
+  }
+  return $routed
+}
+
 # routing layers: signals M2 to M7, M8 and M9 carry supply only
 check layers {
   set m8 [$tech findLayer M8]
@@ -361,13 +471,11 @@ check layers {
         }
       }
     }
-    set wire [$net getWire]
-    if {!$supply && $wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [$shape getTechLayer] in [list $m8 $m9]} {
-          incr signal_top
-        }
-      }
+  }
+  foreach shape [routed_shapes] {
+    lassign $shape name supply layer
+    if {!$supply && $layer in {M8 M9}} {
+      incr signal_top
     }
   }
   result [expr {$signal_top == 0}] layers:signal "$signal_top signal shapes on M8 or M9"
@@ -428,13 +536,11 @@ check m7 {
         }
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [$shape getTechLayer] eq $m7} {
-          lappend shapes [list [$net getName] [$shape xMin] [$shape xMax]]
-        }
-      }
+  }
+  foreach shape [routed_shapes] {
+    lassign $shape name supply layer low bottom high top
+    if {$layer eq "M7"} {
+      lappend shapes [list $name $low $high]
     }
   }
   foreach bterm [$block getBTerms] {
@@ -461,27 +567,78 @@ check m7 {
   result [expr {[llength $hits] == 0}] m7:free "[llength $shapes] M7 shapes of the block, [llength $hits] on or beside a reserved track [lrange $hits 0 3]"
 }
 
-# scan chains: scan_in[k] through scan flops to scan_out[k], balanced
-if {$stage eq "placed"} {
-  proc next_stage {net} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-        return [list flop [$iterm getInst]]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+# routed signal wires: one on every net with two or more pins
+if {$stage eq "routed"} {
+  check wires {
+    set connected 0
+    set unrouted {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
         continue
       }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|AND2|HB)} $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            return [list cell [$out getNet]]
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+      }
+      incr connected
+      if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+      }
+    }
+    set layers [dict create M7 0 M8 0 M9 0]
+    foreach shape [routed_shapes] {
+      lassign $shape name supply layer
+      if {!$supply} {
+        dict incr layers $layer
+      }
+    }
+    result [expr {$connected > 0 && [llength $unrouted] == 0}] wires:routed \
+      "[expr {$connected - [llength $unrouted]}] of $connected signal nets with two or more pins routed,\
+      [dict get $layers M7] M7 shapes and [expr {[dict get $layers M8] + [dict get $layers M9]}] M8 or M9 shapes\
+      in their wires [lrange $unrouted 0 4]"
+  }
+}
+
+# scan chains: scan_in[k] through scan flops to scan_out[k], balanced
+if {$stage in {placed routed}} {
+  # A flop's output net also feeds functional and hold buffers, so the search
+  # goes breadth first through every buffer, inverter and AND gate and stops
+  # at the first level that reaches a scan input or a scan-out port.
+  proc next_stages {net} {
+    set level [list $net]
+    set seen [dict create $net 1]
+    set visited 0
+    while {[llength $level] > 0 && $visited < 5000} {
+      set found {}
+      set next_level {}
+      foreach net $level {
+        incr visited
+        foreach port [$net getBTerms] {
+          if {[string match scan_out* [$port getName]]} {
+            lappend found [list port [$port getName]]
+          }
+        }
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst]
+          } elseif {[regexp {^(BUF|INV|AND2|HB)} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+              set out_net [$out getNet]
+              if {[$out isOutputSignal] && $out_net ne "NULL" && ![dict exists $seen $out_net]} {
+                dict set seen $out_net 1
+                lappend next_level $out_net
+              }
+            }
           }
         }
       }
+      if {[llength $found] > 0} {
+        return $found
+      }
+      set level $next_level
     }
     return {}
   }
@@ -495,42 +652,45 @@ if {$stage eq "placed"} {
     }
     set lengths {}
     set broken {}
-    set chained 0
+    set on_chain [dict create]
     set index 0
     while {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
       set net [$bterm getNet]
       set length 0
       set end ""
+      set last "the port"
       set hops 0
       while {$net ne "NULL" && $hops < 20000} {
         incr hops
-        foreach port [$net getBTerms] {
-          if {[string match scan_out* [$port getName]]} {
-            set end [$port getName]
-          }
+        set steps [next_stages $net]
+        if {[llength $steps] > 1} {
+          set names [lmap step $steps {expr {[lindex $step 0] eq "port" ? [lindex $step 1] : [[lindex $step 1] getName]}}]
+          set end "a fork to [join [lrange $names 0 2] {, }]"
         }
-        if {$end ne ""} {
+        if {[llength $steps] != 1} {
           break
         }
-        set step [next_stage $net]
-        if {$step eq ""} {
+        lassign [lindex $steps 0] kind next
+        if {$kind eq "port"} {
+          set end $next
           break
         }
-        lassign $step kind next
-        if {$kind eq "flop"} {
-          incr length
-          set net [[$next findITerm QN] getNet]
-        } else {
-          set net $next
+        if {[dict exists $on_chain $next]} {
+          set end "a loop back to [$next getName]"
+          break
         }
+        dict set on_chain $next 1
+        incr length
+        set last [$next getName]
+        set net [[$next findITerm QN] getNet]
       }
       if {$end ne "scan_out\[$index\]"} {
-        lappend broken "scan_in\[$index\] ends at [expr {$end eq {} ? {no port} : $end}] after $length flops"
+        lappend broken "scan_in\[$index\] ends at [expr {$end eq {} ? {no port} : $end}] after $length flops, past $last"
       }
       lappend lengths $length
-      incr chained $length
       incr index
     }
+    set chained [dict size $on_chain]
     result [expr {$index == 8 && [llength $broken] == 0}] scan:chains "$index chains [lrange $broken 0 2]"
     set spread [expr {[llength $lengths] > 0 ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
     result [expr {$spread >= 0 && $spread <= 1}] scan:balance "lengths $lengths"

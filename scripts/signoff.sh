@@ -79,7 +79,7 @@ if [ "$(cat $steps/clear.result)" = pass ]; then
    step clear-lef-committed make clear-check-lef-committed
    step clear-coupling make clear-coupling) &
   (step clear-tb-bad make clear-tb-bad
-   step clear-floorplan make clear-check-floorplan clear-check-floorplan-bad
+   step clear-floorplan make clear-check-floorplan
    step clear-signoff signoff run signoff/fse_clear.toml -j 6 ${SIGNOFF_ARGS:-}
    step clear-equiv make clear-equiv-rest clear-equiv-rest-bad) &
 else
