@@ -80,11 +80,15 @@ module = "fse_insert_engine"
 text = ["default: begin"]
 reason = "phase is reset to IDLE and every arm assigns one of the five enumerated codes, so the three unused codes and their default arm are never reached"
 
-# release 1.0's final layout, on which the ECO starts
+# Release 1.0's final layout, on which the ECO starts. The clear removes the
+# gate of operand_2[9] and two buffers of the old bypass select, renames
+# three flops as the resynthesised RTL names them, and adds three flops to
+# the clock tree; nothing else of the start may move or go.
 [frozen]
 start = "build/flow/results/asap7/fse/eco/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the counter clear changes the logic and the netlist by design; placement, clock tree and base layers are left out until the ECO's own figures bound them"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_44803_", "place4270", "place4964", "u_counters.count_6$_SDFF_PP0_", "u_counters.operand_2\\[9\\]$_SDFF_PP0_", "u_counters.use_bypass_6$_DFF_P_", "u_counters.update_6$_SDFF_PP0_", "u_counters.operand_2\\[9\\]$_DFF_P_", "u_counters.use_bypass_packets_6$_DFF_P_", "u_counters.clear_packets_6$_DFF_P_", "u_counters.clear_bytes_6$_DFF_P_", "u_counters.use_bypass_bytes_6$_DFF_P_"]
+reason = "the cells that the counter clear removes, renames or adds as flops; logic, netlist and base layers change by design and are not kept"
 
 # Targets of the ECO, from its gate-level change: the patch adds 152 cells
 # (3 scan flops, 140 write data gates, 9 gates of control) and the buffers
