@@ -128,3 +128,9 @@ clear-check-floorplan-bad:
 	  grep -q '^FAIL scan:flops:' $(CLEAR_FLOORPLAN)/check_bad.txt || \
 	  { echo "FAIL bad case: the check failed without finding the cut chain"; exit 1; }
 	@echo "PASS bad case: $$(grep -c '^FAIL' $(CLEAR_FLOORPLAN)/check_bad.txt) items failed, the moved macro and pin, the M8 segment, the M7 segment and via and the cut chain among them"
+
+# release 1.1's layout pictures, beside release 1.0's
+.PHONY: clear-layout-image
+clear-layout-image:
+	@$(MAKE) --no-print-directory layout-image IMAGE_ODB=$(abspath $(CLEAR_DB)) IMAGE_WORK=$(CLEAR_WORK)/image \
+	  IMAGE_PNG=doc/layout-1.1.png IMAGE_CONGESTION=doc/congestion-1.1.png IMAGE_TITLE='fse release 1.1, clear/6_final.odb'
