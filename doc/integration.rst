@@ -443,6 +443,41 @@ which is beyond the bound that this chapter asks the top level to keep. The
 top level's own timing, with both instances, its clock tree and the
 neighbours' real paths, has not been run.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the clear bit of ``READ_COUNTER`` (chapter Interface,
+Counter read and clear). The top level sees it only in its software: a
+``READ_COUNTER`` with bit 9 set returns the counter as before and sets it
+to zero. Release 1.0 ignores bit 9, so software written for release 1.1
+reads counters without clearing them on a release 1.0 block.
+
+The layout is release 1.0's with the change written in by an ECO: the
+outline, the pins and their order, the placement of every cell of release
+1.0 and the clock tree are unchanged, and the sign-off's ``frozen`` check
+holds them so. For the top level this means:
+
+* The abstract ``views/1.1/fse.lef`` equals ``views/fse.lef`` but for its
+  notice line, so the floorplan, the halo, the reserved M7 tracks and the
+  power connection stay as above.
+* The timing models ``views/1.1/fse_ss.lib``, ``fse_tt.lib`` and
+  ``fse_ff.lib`` replace release 1.0's. Their arcs differ by at most 1.2 ps
+  but at ``m_axis_tready``, where the ECO's timing round made the path to
+  the output register faster. Its setup requirement fell by up to 48.6 ps
+  at SS and 16.5 ps at FF, and its hold requirement rose by up to 15.7 ps
+  at SS and 10.3 ps at FF (200.4 ps at SS and 125.7 ps at FF at the tables'
+  largest entry). The top level's hold check of ``m_axis_tready`` must be
+  run again with release 1.1's models.
+* The integration constraints, budgets, clocks, reset, scan and power rules
+  are those of release 1.0. The scan chains hold 579, 579, 579, 578, 578,
+  579, 579 and 579 flops (chains 0 to 7), three more than release 1.0's.
+
+Release 1.1's hand-off files are built by ``make clear`` (GDS and netlist,
+``build/flow/results/asap7/fse/clear/6_final.gds`` and ``6_final.v``) and
+``make clear-views`` (abstract, timing models, SPEF and SDC in
+``build/clear/views``), and ``make clear-ir-report`` writes its IR report
+to ``build/clear/ir/report.txt``.
+
 Hand-off files
 --------------
 
