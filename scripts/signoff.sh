@@ -68,7 +68,8 @@ wait $release
 step clear make clear
 clear_steps="clear-cells clear-views clear-lef clear-lef-committed clear-coupling clear-ir clear-scan clear-xcheck clear-bench-netlist clear-slvt clear-tb-bad clear-floorplan clear-signoff clear-equiv"
 if [ "$(cat $steps/clear.result)" = pass ]; then
-  step clear-cells make clear-check-cells
+  # the patched copy is made once, ahead of the lines that read it
+  step clear-cells make clear-src clear-check-cells
   (step clear-ir make clear-ir-report) &
   (step clear-scan make clear-check-scan clear-check-scan-bad
    step clear-xcheck make clear-check-xcheck clear-check-xcheck-bad
