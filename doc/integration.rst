@@ -435,8 +435,11 @@ Not analysed, and estimates
 Open items
 ----------
 
-No check of the block fails, and ``signoff/pending`` is empty. Two
-readings are reported and judged by no check. With every coupling
+No check of release 1.0 fails. Release 1.1's sign-off is open on one item
+of ``signoff/pending``: the command's equivalence check leaves two
+registers of unchanged logic undecided, which ``make clear-equiv-rest``
+proves (run record 013, section Equivalence). Two readings of release
+1.0 are reported and judged by no check. With every coupling
 capacitance of the block scaled as well as the bus's (2 on late and 0 on
 early paths), setup reads -20.0 ps at SS and hold -25.0 ps at FF (run 012),
 which is beyond the bound that this chapter asks the top level to keep. The
