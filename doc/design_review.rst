@@ -208,9 +208,9 @@ against the requirements and the plan.
      - Counter loop timing. The bypass loop (``packets_7`` and ``bytes_7`` through the operand select and the adder back to themselves) gains no gate. The write data of the four register files gain one gate after the adder. ``update`` adds a gate before ``write_low_6`` and ``write_high_6``, and the bypass selects take a third input. On run 012's final database at SS with its parasitics and the ``func`` derates, release 1.0 has +61.5 ps at the write data (``bytes_high`` read to ``bytes_low`` write), +59.1 ps at ``bytes_7``, +446 ps at the write enables and +299.5 ps at the bypass select. One gate of 25 to 40 ps leaves the write data positive, so no failing case was shown. Hold is the tighter side. The clear flags reach all 256 write-data pins through one gate, where release 1.0's shortest paths there have two (``length_6`` through two XORs and two hold buffers to ``bytes_high``, +11.7 ps at FF), so each flag path needs about 20 to 55 ps of hold delay (estimate). Release 1.0's hold repair put two of its buffers on the loop's worst setup path.
      - none
      - No change to the RTL. The ECO's hold repair should put that delay on the two flag nets ahead of their fanout, not at the write-data pins, which lie on the setup path of the loop.
-     - setup at SS and hold at FF in the sign-off of the ECO, not run yet
+     - Run 013: the functional round found the predicted hold miss (-22.6 ps at a byte array's write data, 105 endpoints behind the clear flags) and mended it with five hold buffers; the sign-off reads setup +15.0 ps at SS and hold +12.0 ps at FF, and the write data +137.4 ps (packets) and +68.0 ps (bytes) at SS
    * - 19
      - New cells. The two clear flags each gate one counter's write data and bypass select, the bypass select is split per counter, ``update_6`` replaces ``count_6``, and bit 9 uses an operand flop that already carries bit 9 of the length. One flag beside ``select_6`` would save a flop but add a decode gate at each use. A synthesis of ``fse_counters`` alone (Yosys and ABC, RVT at SS) grows from 1,143 to 1,328 cells, mostly the write-data gates. Every new cell serves the clear. No failing case was found.
      - none
      - No change.
-     - ``cells_added`` of the ECO's sign-off, not run yet
+     - ``cells_added`` of the ECO's sign-off, run 013: 179 (goal at most 300), of which 152 from the patch
