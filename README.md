@@ -9,6 +9,13 @@ key, a two-way VF table on MAC and VLAN, Toeplitz RSS with a 128-queue
 indirection table for each of 32 VFs, and per-rule packet and byte counters.
 Configuration travels in-band on the same AXI4-Stream input.
 
+Two releases are kept and built. Release 1.0 is the block as first signed
+off. Release 1.1 adds a clear to `READ_COUNTER` (descriptor bit 9 zeroes the
+counter that it reads, in the same pass), taken into release 1.0's routed
+database as a functional ECO. Release 1.0's RTL, bench, constraints and
+flow scripts stay as they were; release 1.1's RTL and bench are the patches
+in `eco/`, which make applies to a copy.
+
 The specification is in `doc/` (reStructuredText): `spec.rst` (the design,
 pipeline, clocking, reset and budgets), `interface.rst` (ports, formats,
 tables and ordering, enough to verify from), `protocol.rst` (table updates and
@@ -24,6 +31,12 @@ The global-route congestion of the same layout is in `doc/congestion.png`,
 and the hand-off to the top level in `doc/integration.rst`.
 
 ## Status
+
+Release 1.0 is signed off. Release 1.1 is built and checked but not signed
+off: its sign-off reads `SIGNOFF OPEN`, with one open item, a limit of the
+sign-off command's equivalence check (Release 1.1 below).
+
+### Release 1.0
 
 Release 1.0, signed off. Its sources, views and constraints are those of
 commit c542c0b, on which the clean-checkout run below was made; commit
@@ -73,7 +86,11 @@ Open, and judged by no check:
 - the SRAM views are typical only (10% derate at SS and FF), and their
   power (20.700 mW of 37.903) is the stated figures.
 
-## Targets
+Run 013 (`runs/013-clear-eco.rst`), `make signoff` from a clean checkout of
+d3323ac, found release 1.0's stages up to date and signed it off again:
+`SIGNOFF PASS fse: 28 passed`, with the figures of run 012.
+
+### Release 1.0 targets
 
 Figures from run 012 (commit c542c0b, `runs/012-release.rst`).
 
@@ -97,6 +114,81 @@ Figures from run 012 (commit c542c0b, `runs/012-release.rst`).
 | reserved-track coupling | setup and hold met with the bus | met: func setup +9.4 ps with the bus at 2 and +4.8 ps at the bound (SS); func hold +12.0 ps at FF, +10.3 ps at the bound; shift hold at the bound +35.4 ps (SS), +10.7 ps (FF) | `make coupling` |
 | scan | eight balanced chains | 578 to 579 flops each, flushed | `make check-scan` |
 
+## Release 1.1
+
+Release 1.1 adds the counter clear (`doc/interface.rst`, Counter read and
+clear; `doc/spec.rst`, Counters). `eco/clear-rtl.patch` changes
+`fse_counters` and one port connection of `fse`, and `eco/clear-bench.patch`
+the reference model and the bench (472 clear trials in the `counters` run,
+clearing reads in the random traffic). `make clear-src` applies both to a
+copy under `build/clear/src`. `make clear` writes the change into release
+1.0's final database with `flow/clear_patch.tcl` (3 scan flops, 140 write
+data gates, 9 gates of control, byte bypass select split off, three flops
+renamed as the resynthesised RTL names them), routes the changed nets, and
+runs release 1.0's two timing rounds on it. Its sign-off configuration is
+`signoff/fse_clear.toml` (`fse-clear`), with the same locked limits, a
+`[frozen]` table from release 1.0's final database and its own goals;
+its views are committed under `views/1.1/`. The design review's rows 13 to
+19 cover the change.
+
+![Final layout of release 1.1 (run 013)](doc/layout-1.1.png)
+
+Run 013 (`runs/013-clear-eco.rst`) built the ECO from commit f550b70 in a
+copy of run 012's build (11:18 to 13:43 UTC), then ran `SIGNOFF_ARGS=--record
+make signoff` from a clean checkout of d3323ac with that build, which found
+every stage of both releases up to date and ran every check. Release 1.1's
+sign-off reads `SIGNOFF OPEN fse-clear: 28 passed; open: equiv`, and every
+own check on release 1.1's layout passed: views, both abstract checks,
+coupling, IR report, scan flush, four-state check, SLVT, floorplan (on the
+routed database), the clear bench's failing cases, the equivalence
+stand-in, and the patched bench on release 1.1's final netlist (12 of 12
+runs, 941.7 per 1000, 9 cycles).
+
+Open, in `signoff/pending`:
+- `fse-clear:equiv:registers` (tool): equiv leaves two registers of
+  unchanged logic, `u_key_builder.partial_low_3[0]` and `[24]`, undecided at
+  its fixed conflict limit, because the resynthesis of the patched RTL groups
+  these Toeplitz XOR trees differently from release 1.0's synthesis, which
+  the ECO's netlist keeps. The miter that the check itself leaves is proved
+  by ABC's `iprove` in 1.3 s (`make clear-equiv-rest`, with its failing
+  case), and the `rtl` check proves all 4,732 registers of the final netlist
+  equal to the patched RTL.
+
+Not done:
+- no `make signoff` from an empty build folder has rebuilt both releases.
+  Run 013 reused run 012's stages (same inputs by content) and the ECO's
+  stages built from f550b70, whose inputs the run's commit keeps. From
+  nothing, the run would take about 3 h 35 min for release 1.0's flow,
+  2 h 25 min for the ECO and an hour of checks;
+- the readings beyond the bound and the top level's timing stay as for
+  release 1.0, and the top level must time `m_axis_tready`'s hold again
+  with release 1.1's models (`doc/integration.rst`, Release 1.1).
+
+### Release 1.1 targets
+
+Figures from run 013 (commit d3323ac, `runs/013-clear-eco.rst`).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| clock | 943 ps at SS | worst setup slack +15.0 ps (func, SS), +182.7 ps at TT, +241.8 ps at FF | sign-off slack |
+| hold | 0 ps at every corner | func +12.0 ps at FF; shift +12.0 ps at FF | sign-off slack |
+| throughput | at least 937.5 per 1000 with one INSERT per 256 headers | 941.7 per 1000 (RTL); 952.4 with one DELETE per 256 added | sign-off bench |
+| decision latency | at most 10 cycles | 9 cycles, worst over every run (RTL) | sign-off bench |
+| throughput and latency on the final netlist | as above | 941.7 per 1000, 9 cycles; 12 of 12 runs of the patched bench pass on the ECO netlist; 24 of 24 gate-level runs in the sign-off | `make clear-check-bench-netlist`, sign-off gatesim |
+| ECO size | goals of `signoff/fse_clear.toml` | 179 cells added (at most 300), 6 removed (10), 2 resized, 0 moved (25), 435 nets rerouted (600) | sign-off frozen, goals |
+| frozen | ports, pins, pin order, outline, placement, clock tree | 0 changes each | sign-off frozen |
+| equivalence | final netlist against the patched RTL | 4,732 of 4,732 registers proved (rtl); equiv 4,630 of 4,632, two undecided (open) | sign-off rtl, equiv |
+| cells | at most 58,000 | 27,987 synthesised (25,874 logic cells), 32,474 placed | sign-off size |
+| SLVT share | at most 28% | 247 of 32,474 cells, 0.8% | `make clear-check-slvt` |
+| power | peak workload | 37.920 mW (SRAM 20.700 of it estimated) | sign-off power |
+| static IR drop | at most 2.4% at peak | 1.07% VDD, 0.95% VSS | sign-off ir |
+| IR at 1.25 times peak | at most 3% | 1.25% VDD, 1.14% VSS at the stated bump phase | `make clear-ir-report` |
+| DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | sign-off |
+| clock | skew and slew | skew 59 ps, latency 414 ps, clock-pin slew 46.2 ps at TT (limit 60) | sign-off clocks |
+| reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF; 0 block shapes on them in the routed layout | `make clear-check-lef`, `clear-check-lef-committed`, `clear-check-floorplan` |
+| reserved-track coupling | setup and hold met with the bus | met: func setup +8.0 ps with the bus at 2 and +5.5 ps at the bound (SS); func hold +12.1 ps at FF, +10.9 ps at the bound; shift hold at the bound +35.4 ps (SS), +11.0 ps (FF) | `make clear-coupling` |
+| scan | eight balanced chains | 578 to 579 flops each (4,630), flushed | `make clear-check-scan` |
+
 ## Layout
 
 | Folder | Contents |
@@ -109,7 +201,8 @@ Figures from run 012 (commit c542c0b, `runs/012-release.rst`).
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `views/` | committed hand-off views (LEF abstract, Liberty at SS, TT and FF), written by `make views-commit` |
+| `views/` | committed hand-off views (LEF abstract, Liberty at SS, TT and FF), written by `make views-commit`; release 1.1's in `views/1.1/`, by `make clear-views-commit` |
+| `eco/` | release 1.1's RTL and bench patches, applied to a copy by `make clear-src` |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -130,7 +223,12 @@ testbench hash and churn checks with their failing cases, the failing case
 of the bench's `scan_out` check (`make tb-scan-out-bad`), the flow through
 global placement with its own checks and their failing case (`make ci-flow
 ci-flow-bad`), the early sign-off on the placed database (`make ci-early`),
-and the floorplan check (`make check-floorplan`).
+and the floorplan check (`make check-floorplan`). For release 1.1 it
+builds the patched copy and runs `signoff run signoff/fse_clear.toml --only
+lock,design,bench,coverage,mutants` on it, with the failing cases of the
+clear trials (`make clear-tb-bad`) and of the equivalence stand-in (`make
+clear-equiv-rest-bad`). On d3323ac, from a clean clone with an empty HOME,
+it passed 7 of 7 steps.
 
 ## Sign-off
 
@@ -153,9 +251,20 @@ failing case:
 - the floorplan check and the full `signoff run signoff/fse.toml`
   (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
 
-The committed views in `views/` must equal those just built, so after a
-change to the layout they are renewed with `make views views-commit` and
-committed before the sign-off. Every step runs, and the count of failed
+Once release 1.0's lines but its netlist testbench have ended, `make clear`
+builds release 1.1 (the functional ECO and the two timing rounds on its
+result), and release 1.1's lines follow in the same pattern with the
+`clear-` targets of `mk/clear.mk`: views, abstract checks and coupling;
+IR report; scan flush, four-state and SLVT checks; the patched bench on
+release 1.1's final netlist; the clear bench's failing cases, the
+floorplan check on the routed database, `signoff run signoff/fse_clear.toml`
+and the equivalence stand-in (`make clear-equiv-rest`), which reads what
+that sign-off's equiv check leaves.
+
+The committed views in `views/` and `views/1.1/` must equal those just
+built, so after a change to a layout they are renewed with `make views
+views-commit` or `make clear-views clear-views-commit` and committed before
+the sign-off. Every step runs, and the count of failed
 steps ends it. A flow stage restarts only when the content of its inputs
 or the thread count changes. The flow runs on 12 threads (`FLOW_THREADS`),
 a pinned count because detailed routing may differ with it.
