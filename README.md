@@ -51,8 +51,9 @@ applicable: lock, frozen, antenna, levels, faults, record), and every own
 check passed, `make coupling` included. `signoff run signoff/fse.toml
 --release` on that build from ad5978e, with the locked limits compared,
 reads `SIGNOFF PASS fse: 30 passed; not applicable: frozen, antenna, levels,
-faults` (the lock 2 of 2, `record` 21 of 21). `signoff/pending` is empty, and the committed
-views equal those that the run built (`rebuilt`).
+faults` (the lock 2 of 2, `record` 21 of 21). No row of `signoff/pending`
+names release 1.0, and the committed views equal those that the run built
+(`rebuilt`).
 
 Closed in run 012: func setup at SS, which run 011 missed by 12.7 ps on
 three `m_axis_tready` paths. The port budgets counted from the register
@@ -88,7 +89,9 @@ Open, and judged by no check:
 
 Run 013 (`runs/013-clear-eco.rst`), `make signoff` from a clean checkout of
 d3323ac, found release 1.0's stages up to date and signed it off again:
-`SIGNOFF PASS fse: 28 passed`, with the figures of run 012.
+`SIGNOFF PASS fse: 28 passed`, with the figures of run 012, and
+`signoff run signoff/fse.toml --release` on that build, from a checkout of
+c7c7906 beside the locked limits, reads `SIGNOFF PASS fse: 30 passed`.
 
 ### Release 1.0 targets
 
