@@ -210,3 +210,32 @@ address (+12.0 ps), a path that the change did not touch. With every
 coupling capacitance of the block scaled as well as the bus's, beyond the
 bound, setup reads -9.0 ps at SS and hold -25.3 ps at FF (release 1.0:
 -20.0 and -25.0 ps), judged by no check.
+
+Release sign-offs
+-----------------
+
+After the figures file was committed (40c0920), ``signoff run CONFIG
+--release`` ran on the same build from a checkout of c7c7906 beside the
+locked limits, one configuration at a time, ``-j 4`` each::
+
+    SIGNOFF PASS fse: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF FAIL fse-clear (not signed off): 30 passed; failed: equiv; not applicable: antenna, levels, faults
+
+Release 1.1's lock (1 of 1), record (21 of 21), rebuilt (4 of 4), frozen
+(7 of 7) and goals (8 of 8) pass; at a release the pending list does not
+apply, so the two undecided registers fail it. Release 1.1 is therefore not
+signed off.
+
+CI (``bash .ci/run`` from a clean clone with an empty HOME) passed 7 of 7
+steps on d3323ac and on fccddbd, the function sign-off of release 1.1's
+patched copy among them.
+
+Not run or open
+---------------
+
+* No ``make signoff`` from an empty build folder has rebuilt both releases.
+  From nothing it would take about 3 h 35 min (release 1.0's flow), 2 h 25
+  min (the ECO) and an hour of checks, more than one session allows.
+* ``equiv`` stays open as a limit of the command (``signoff/pending``).
+* The readings beyond the bound and the top level's timing stay as for
+  release 1.0.
