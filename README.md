@@ -145,7 +145,10 @@ own check on release 1.1's layout passed: views, both abstract checks,
 coupling, IR report, scan flush, four-state check, SLVT, floorplan (on the
 routed database), the clear bench's failing cases, the equivalence
 stand-in, and the patched bench on release 1.1's final netlist (12 of 12
-runs, 941.7 per 1000, 9 cycles).
+runs, 941.7 per 1000, 9 cycles). `signoff run signoff/fse_clear.toml
+--release` on that build, where the pending list does not apply, reads
+`SIGNOFF FAIL fse-clear: 30 passed; failed: equiv`, with lock, record,
+rebuilt, frozen and goals passing.
 
 Open, in `signoff/pending`:
 - `fse-clear:equiv:registers` (tool): equiv leaves two registers of
