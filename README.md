@@ -87,7 +87,12 @@ Open, and judged by no check:
 - the SRAM views are typical only (10% derate at SS and FF), and their
   power (20.700 mW of 37.903) is the stated figures.
 
-Run 013 (`runs/013-clear-eco.rst`), `make signoff` from a clean checkout of
+Release 1.1's commits leave release 1.0's RTL, bench, constraints and flow
+scripts as they were. They widen three of its check scripts
+(`scripts/check_floorplan.tcl` reads a routed database,
+`scripts/bench_figures.sh` and `mk/ir.mk` take another design file and
+configuration), with release 1.0's reports byte-identical. Run 013
+(`runs/013-clear-eco.rst`), `make signoff` from a clean checkout of
 d3323ac, found release 1.0's stages up to date and signed it off again:
 `SIGNOFF PASS fse: 28 passed`, with the figures of run 012, and
 `signoff run signoff/fse.toml --release` on that build, from a checkout of
