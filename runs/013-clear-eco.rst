@@ -53,7 +53,11 @@ From the patch stage's log::
     [INFO FLW-0967] 326 nets rerouted after the functional ECO
 
 The 152 cells are the three flops, the 140 write data gates and nine
-gates of control. Legalisation with every start cell locked moved only the
+gates of control. The script ends with its own copy of the legalise and
+reroute steps of release 1.0's ``eco_route``, because it must also reroute
+nets that only lost a pin, and release 1.0's ``eco_common.tcl`` stays as it
+is; the timing rounds' make rules repeat release 1.0's with release 1.1's
+paths for the same reason. Legalisation with every start cell locked moved only the
 169 new cells (142.3 um in all). Detailed routing read 704, 144, 140, 3, 1,
 1 and 0 violations.
 
