@@ -65,7 +65,9 @@ release="$release $!"
 # lines but the netlist testbench (3 threads) have ended. Its own lines
 # follow the same pattern once it has ended.
 wait $release
-step clear make clear
+# the patched copy and its resynthesis, the reference of equivalence, come
+# first: the ECO stage itself reads neither
+step clear make clear-src clear-synth clear
 clear_steps="clear-cells clear-views clear-lef clear-lef-committed clear-coupling clear-ir clear-scan clear-xcheck clear-bench-netlist clear-slvt clear-tb-bad clear-floorplan clear-signoff clear-equiv"
 if [ "$(cat $steps/clear.result)" = pass ]; then
   # the patched copy is made once, ahead of the lines that read it
