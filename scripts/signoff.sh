@@ -65,9 +65,9 @@ release="$release $!"
 # lines but the netlist testbench (3 threads) have ended. Its own lines
 # follow the same pattern once it has ended.
 wait $release
-# the patched copy and its resynthesis, the reference of equivalence, come
-# first: the ECO stage itself reads neither
-step clear make clear-src clear-synth clear
+# the patched copy, its resynthesis and the reference of equivalence come
+# first: the ECO stage itself reads none of them
+step clear make clear-src clear-synth clear-equiv-reference clear
 clear_steps="clear-cells clear-views clear-lef clear-lef-committed clear-coupling clear-ir clear-scan clear-xcheck clear-bench-netlist clear-slvt clear-tb-bad clear-floorplan clear-signoff clear-equiv"
 if [ "$(cat $steps/clear.result)" = pass ]; then
   # the patched copy is made once, ahead of the lines that read it
@@ -84,7 +84,7 @@ if [ "$(cat $steps/clear.result)" = pass ]; then
   (step clear-tb-bad make clear-tb-bad
    step clear-floorplan make clear-check-floorplan
    step clear-signoff signoff run signoff/fse_clear.toml -j 6 ${SIGNOFF_ARGS:-}
-   step clear-equiv make clear-equiv-rest clear-equiv-rest-bad) &
+   step clear-equiv make clear-equiv-reference-cases) &
 else
   for name in $clear_steps; do
     unrun $name "make clear did not reach GDS"

@@ -7,8 +7,10 @@ design = "build/clear/design.json"
 stage = "6_final"
 
 [files]
-# the patched RTL, synthesised with release 1.0's settings
-synth = "build/flow/results/asap7/fse/clear/1_2_yosys.v"
+# the patched RTL resynthesised incrementally (make clear-equiv-reference):
+# the cones of u_counters' endpoints from its resynthesis with release 1.0's
+# settings, every other cone from release 1.0's synthesis of the unchanged RTL
+synth = "build/clear/equiv_reference.v"
 odb = "build/flow/results/asap7/fse/clear/$stage.odb"
 gds = "build/flow/results/asap7/fse/clear/6_final.gds"
 
