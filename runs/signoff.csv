@@ -34,6 +34,6 @@ fse-clear,max_delays_ns,0.943
 fse-clear,period_ns,0.943
 fse-clear,power_mw,37.9199
 fse-clear,setup_slack_ns,0.014956
-fse-clear,synth_cells,27987
+fse-clear,synth_cells,27906
 fse-clear,timed_endpoints,20649
 fse-clear,wire_length_um,230123
