@@ -7,8 +7,8 @@ supply from the package bumps directly above it, has its signal pins on the
 west, east and south edges, and lets the top level's host-interface bus cross
 it on every third M7 track. Release 1.0 is signed off (run 012), and what
 no check judges is listed under Open items. Release 1.1, which adds the
-counter clear as an ECO on release 1.0's layout, is described under
-Release 1.1.
+counter clear as an ECO on release 1.0's layout and is signed off in run
+014, is described under Release 1.1.
 
 Placement
 ---------
@@ -435,10 +435,10 @@ Not analysed, and estimates
 Open items
 ----------
 
-No check of release 1.0 fails. Release 1.1's sign-off is open on one item
-of ``signoff/pending``: the command's equivalence check leaves two
-registers of unchanged logic undecided, which ``make clear-equiv-rest``
-proves (run record 013, section Equivalence). Two readings of release
+No check of either release fails, and ``signoff/pending`` is empty:
+release 1.1's equivalence check, which left two registers of unchanged
+logic undecided against a flat resynthesis, passes against the patched RTL
+resynthesised incrementally (run record 014). Two readings of release
 1.0 are reported and judged by no check. With every coupling
 capacitance of the block scaled as well as the bus's (2 on late and 0 on
 early paths), setup reads -20.0 ps at SS and hold -25.0 ps at FF (run 012),

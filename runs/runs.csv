@@ -14,3 +14,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 011-release,173f9fa,GDS (eco),-12.7,-30.6,11.0 (shift) / 11.7 (func FF),0,0,n/a,32301
 012-release,c542c0b,GDS (eco),12.8,0,11.7 (shift) / 11.7 (func FF),0,0,n/a,32301
 013-clear,f550b70 + d3323ac,GDS (clear ECO on 012),15.0,0,12.0 (shift) / 12.0 (func FF),0,0,n/a,32474
+014-clear-equiv,ff2fa84,GDS (clear ECO on 012 built again),15.0,0,12.0 (shift) / 12.0 (func FF),0,0,n/a,32474

@@ -32,9 +32,10 @@ and the hand-off to the top level in `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 is signed off. Release 1.1 is built and checked but not signed
-off: its sign-off reads `SIGNOFF OPEN`, with one open item, a limit of the
-sign-off command's equivalence check (Release 1.1 below).
+Both releases are signed off. Release 1.0 in run 012 (commit c542c0b),
+release 1.1 in run 014 (commit ff2fa84, release bars from 46f004f): each
+reads `SIGNOFF PASS`, passes `signoff run --release`, and passes every own
+check on its layout. `signoff/pending` is empty.
 
 ### Release 1.0
 
@@ -97,6 +98,9 @@ d3323ac, found release 1.0's stages up to date and signed it off again:
 `SIGNOFF PASS fse: 28 passed`, with the figures of run 012, and
 `signoff run signoff/fse.toml --release` on that build, from a checkout of
 c7c7906 beside the locked limits, reads `SIGNOFF PASS fse: 30 passed`.
+Run 014 (`runs/014-clear-equiv.rst`, clean checkout of ff2fa84) did the
+same again, with the same figures: `SIGNOFF PASS fse: 28 passed`, and
+`--release` from 46f004f `SIGNOFF PASS fse: 30 passed`.
 
 ### Release 1.0 targets
 
@@ -141,43 +145,49 @@ its views are committed under `views/1.1/`. The design review's rows 13 to
 
 ![Final layout of release 1.1 (run 013)](doc/layout-1.1.png)
 
-Run 013 (`runs/013-clear-eco.rst`) built the ECO from commit f550b70 in a
-copy of run 012's build (11:18 to 13:43 UTC), then ran `SIGNOFF_ARGS=--record
-make signoff` from a clean checkout of d3323ac with that build, which found
-every stage of both releases up to date and ran every check. Release 1.1's
-sign-off reads `SIGNOFF OPEN fse-clear: 28 passed; open: equiv`, and every
-own check on release 1.1's layout passed: views, both abstract checks,
-coupling, IR report, scan flush, four-state check, SLVT, floorplan (on the
-routed database), the clear bench's failing cases, the equivalence
-stand-in, and the patched bench on release 1.1's final netlist (12 of 12
-runs, 941.7 per 1000, 9 cycles). `signoff run signoff/fse_clear.toml
---release` on that build, where the pending list does not apply, reads
-`SIGNOFF FAIL fse-clear: 30 passed; failed: equiv`, with lock, record,
-rebuilt, frozen and goals passing.
+Run 014 (`runs/014-clear-equiv.rst`) is `SIGNOFF_ARGS=--record make
+signoff` from a clean checkout of ff2fa84, in a copy of run 013's build with
+everything of release 1.1 removed, so that the run built the patched copy,
+its resynthesis, the equivalence reference and the whole ECO again from
+release 1.0's final database (16:53 to 19:40 UTC, 28 steps passed, 0 failed). The ECO's
+final netlist and DEF are byte-identical to run 013's. Release 1.1's
+sign-off reads `SIGNOFF PASS fse-clear: 29 passed` (not applicable: lock,
+antenna, levels, faults, record), and every own check on release 1.1's
+layout passed: views equal to `views/1.1`, both abstract checks, coupling,
+IR report, scan flush, four-state check, SLVT, floorplan (on the routed
+database), the clear bench's failing cases, the equivalence reference's
+cases, and the patched bench on release 1.1's final netlist (12 of 12 runs, 941.7 per 1000, 9 cycles).
+`signoff run signoff/fse_clear.toml --release` on that build, from a
+checkout of 46f004f beside the locked limits, reads `SIGNOFF PASS fse-clear: 31 passed; not applicable: antenna, levels,
+faults` (lock 1 of 1, record 21 of 21, rebuilt 4 of 4, frozen 7 of 7,
+goals 8 of 8).
 
-Open, in `signoff/pending`:
-- `fse-clear:equiv:registers` (tool): equiv leaves two registers of
-  unchanged logic, `u_key_builder.partial_low_3[0]` and `[24]`, undecided at
-  its fixed conflict limit, because the resynthesis of the patched RTL groups
-  these Toeplitz XOR trees differently from release 1.0's synthesis, which
-  the ECO's netlist keeps. The miter that the check itself leaves is proved
-  by ABC's `iprove` in 1.3 s (`make clear-equiv-rest`, with its failing
-  case), and the `rtl` check proves all 4,732 registers of the final netlist
-  equal to the patched RTL.
+Closed in run 014: `equiv`, which run 013 left open on two Toeplitz
+registers of unchanged logic (`u_key_builder.partial_low_3[0]` and `[24]`)
+at the check's fixed conflict limit. Three attempts are recorded: the flat
+resynthesis of the patched RTL (run 013, two undecided), the same with
+`patience = 4` (the conflict limit stays, two undecided), and the reference
+that the sign-off now reads, the patched RTL resynthesised incrementally
+(`make clear-equiv-reference`, `doc/verification.rst`, Equivalence of
+release 1.1): the endpoints of `u_counters`, the changed module, take their
+cones from the resynthesis, every other endpoint and the outputs from
+release 1.0's synthesis of the unchanged RTL, whose gates the ECO's netlist
+keeps. `equiv` passes 6 of 6 items on it, `gatesim` runs the patched bench
+on it (24 of 24), and `rtl` still proves all 4,732 registers against the
+patched RTL itself.
 
 Not done:
-- no `make signoff` from an empty build folder has rebuilt both releases.
-  Run 013 reused run 012's stages (same inputs by content) and the ECO's
-  stages built from f550b70, whose inputs the run's commit keeps. From
-  nothing, the run would take about 3 h 35 min for release 1.0's flow,
-  2 h 25 min for the ECO and an hour of checks;
+- no single `make signoff` has rebuilt both releases from an empty build
+  folder: that takes about seven hours, more than one session allows. Run
+  014 rebuilt release 1.1 whole and reused release 1.0's stages, which run
+  012 built from an empty folder from the same inputs;
 - the readings beyond the bound and the top level's timing stay as for
   release 1.0, and the top level must time `m_axis_tready`'s hold again
   with release 1.1's models (`doc/integration.rst`, Release 1.1).
 
 ### Release 1.1 targets
 
-Figures from run 013 (commit d3323ac, `runs/013-clear-eco.rst`).
+Figures from run 014 (commit ff2fa84, `runs/014-clear-equiv.rst`); every figure equals run 013's but the synthesised cells, which now count the equivalence reference.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -188,8 +198,8 @@ Figures from run 013 (commit d3323ac, `runs/013-clear-eco.rst`).
 | throughput and latency on the final netlist | as above | 941.7 per 1000, 9 cycles; 12 of 12 runs of the patched bench pass on the ECO netlist; 24 of 24 gate-level runs in the sign-off | `make clear-check-bench-netlist`, sign-off gatesim |
 | ECO size | goals of `signoff/fse_clear.toml` | 179 cells added (at most 300), 6 removed (10), 2 resized, 0 moved (25), 435 nets rerouted (600) | sign-off frozen, goals |
 | frozen | ports, pins, pin order, outline, placement, clock tree | 0 changes each | sign-off frozen |
-| equivalence | final netlist against the patched RTL | 4,732 of 4,732 registers proved (rtl); equiv 4,630 of 4,632, two undecided (open) | sign-off rtl, equiv |
-| cells | at most 58,000 | 27,987 synthesised (25,874 logic cells), 32,474 placed | sign-off size |
+| equivalence | final netlist against the patched RTL | 4,732 of 4,732 registers proved (rtl); equiv against the incremental reference, 6 of 6 items | sign-off rtl, equiv |
+| cells | at most 58,000 | 27,906 in the equivalence reference (25,769 logic cells), 32,474 placed | sign-off size |
 | SLVT share | at most 28% | 247 of 32,474 cells, 0.8% | `make clear-check-slvt` |
 | power | peak workload | 37.920 mW (SRAM 20.700 of it estimated) | sign-off power |
 | static IR drop | at most 2.4% at peak | 1.07% VDD, 0.95% VSS | sign-off ir |
@@ -237,9 +247,9 @@ ci-flow-bad`), the early sign-off on the placed database (`make ci-early`),
 and the floorplan check (`make check-floorplan`). For release 1.1 it
 builds the patched copy and runs `signoff run signoff/fse_clear.toml --only
 lock,design,bench,coverage,mutants` on it, with the failing cases of the
-clear trials (`make clear-tb-bad`) and of the equivalence stand-in (`make
-clear-equiv-rest-bad`). On d3323ac, from a clean clone with an empty HOME,
-it passed 7 of 7 steps.
+clear trials (`make clear-tb-bad`) and the equivalence reference script's
+cases (`make clear-equiv-reference-cases`). On ff2fa84, from a clean clone
+with an empty HOME, it passed 7 of 7 steps.
 
 ## Sign-off
 
@@ -262,15 +272,16 @@ failing case:
 - the floorplan check and the full `signoff run signoff/fse.toml`
   (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`).
 
-Once release 1.0's lines but its netlist testbench have ended, `make clear`
-builds release 1.1 (the functional ECO and the two timing rounds on its
-result), and release 1.1's lines follow in the same pattern with the
+Once release 1.0's lines but its netlist testbench have ended, `make
+clear-src clear-synth clear-equiv-reference clear` builds release 1.1 (the
+patched copy, its resynthesis and the equivalence reference, then the
+functional ECO and the two timing rounds on its result), and release 1.1's lines follow in the same pattern with the
 `clear-` targets of `mk/clear.mk`: views, abstract checks and coupling;
 IR report; scan flush, four-state and SLVT checks; the patched bench on
 release 1.1's final netlist; the clear bench's failing cases, the
 floorplan check on the routed database, `signoff run signoff/fse_clear.toml`
-and the equivalence stand-in (`make clear-equiv-rest`), which reads what
-that sign-off's equiv check leaves.
+and the equivalence reference script's cases (`make
+clear-equiv-reference-cases`).
 
 The committed views in `views/` and `views/1.1/` must equal those just
 built, so after a change to a layout they are renewed with `make views
