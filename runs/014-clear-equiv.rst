@@ -62,7 +62,7 @@ Sign-off
 --------
 
 A ``make signoff`` from an empty build folder would take about seven hours
-(run 012's flow, the ECO and the checks), more than a session allows. This
+(run 012's flow, the ECO and the checks) in one piece, and none has. This
 run therefore starts from a copy of run 013's build with everything of
 release 1.1 removed: the flow variant ``clear`` (results, logs, reports,
 objects and its two stamps), ``build/clear`` and release 1.1's sign-off

@@ -178,7 +178,7 @@ patched RTL itself.
 
 Not done:
 - no single `make signoff` has rebuilt both releases from an empty build
-  folder: that takes about seven hours, more than one session allows. Run
+  folder, which takes about seven hours in one piece. Run
   014 rebuilt release 1.1 whole and reused release 1.0's stages, which run
   012 built from an empty folder from the same inputs;
 - the readings beyond the bound and the top level's timing stay as for
