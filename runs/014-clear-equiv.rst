@@ -133,6 +133,10 @@ Release 1.1's lock (1 of 1), record (21 of 21), rebuilt (4 of 4), frozen
 (7 of 7), goals (8 of 8) and equiv (6 of 6) pass. Release 1.0's reads as in
 runs 012 and 013.
 
+CI (``bash .ci/run`` from a clean clone with an empty HOME) passed 7 of 7
+steps on ff2fa84 and on bae96a8, the equivalence reference script's cases
+among them.
+
 Not run or open
 ---------------
 

@@ -248,8 +248,8 @@ and the floorplan check (`make check-floorplan`). For release 1.1 it
 builds the patched copy and runs `signoff run signoff/fse_clear.toml --only
 lock,design,bench,coverage,mutants` on it, with the failing cases of the
 clear trials (`make clear-tb-bad`) and the equivalence reference script's
-cases (`make clear-equiv-reference-cases`). On ff2fa84, from a clean clone
-with an empty HOME, it passed 7 of 7 steps.
+cases (`make clear-equiv-reference-cases`). On ff2fa84 and bae96a8, from a
+clean clone with an empty HOME, it passed 7 of 7 steps.
 
 ## Sign-off
 
