@@ -1,0 +1,100 @@
+--- a/flow/eco.tcl
++++ b/flow/eco.tcl
+@@ -1,7 +1,11 @@
+-# Timing ECO on the routed database, in the shift mode: buffer trees for
+-# scan_en and test_mode, which the flow leaves unbuffered because both modes
+-# hold them constant, and hold repair on the tester's inputs. Only new and
+-# resized cells move, and only their nets are routed again.
++# Timing ECO on the routed database, in the shift mode: a buffer tree for
++# test_mode, which the flow leaves unbuffered because both modes hold it
++# constant, buffer trees for scan_en, and hold repair on the tester's
++# inputs, scan_en among them, which the shift mode times with the tester's
++# budget to every SE pin. At both corners the top level's bus on the
++# reserved M7 tracks is grounded at twice its coupling on late paths and
++# left out on early ones, the bound that the coupling check judges. Only new
++# and resized cells move, and only their nets are routed again.
+ source $::env(SCRIPTS_DIR)/load.tcl
+ source $::env(SCRIPTS_DIR)/read_liberty.tcl
+ source [file join [file dirname [info script]] eco_common.tcl]
+@@ -12,7 +16,8 @@
+ # and without wires it picked a register 19 ps off sign-off's. Extraction in
+ # this session would drop the router's patches, so the SPEF is read.
+ foreach corner {slow fast} {
+-  read_spef -corner $corner $::env(ECO_INPUT_SPEF)
++  read_spef -corner $corner -max $::env(ECO_SPEF_LATE)
++  read_spef -corner $corner -min $::env(ECO_SPEF_EARLY)
+ }
+ set ::clock_tree_built 1
+ source $::env(ECO_SDC)
+@@ -21,12 +26,10 @@
+ source [file join [file dirname [info script]] final_rc.tcl]
+ set_dont_use $::env(DONT_USE_CELLS)
+ 
+-# scan_en and test_mode are timed here as inputs, so that repair sees the
+-# slew of the nets that they alone drive
+-foreach port {scan_en test_mode} {
+-  unset_case_analysis [get_ports $port]
+-  set_input_delay 0 -clock [lindex [all_clocks] 0] [get_ports $port]
+-}
++# test_mode is timed here as an input, so that repair sees the slew of the
++# net that it alone drives; scan_en keeps the SDC's tester budget
++unset_case_analysis [get_ports test_mode]
++set_input_delay 0 -clock [lindex [all_clocks] 0] [get_ports test_mode]
+ report_worst_slack -max
+ report_worst_slack -min
+ 
+@@ -38,17 +41,9 @@
+ repair_design -verbose
+ 
+ # A free test_mode makes the root mux's select a data input, so it is held
+-# again for hold repair. OpenSTA passes no clock edge through a clock gate
+-# whose SE is held at 1, which would leave every gated register untimed, so
+-# scan_en stays free at the gates and the scan flops' SE pins are held
+-# instead. Its own paths are false here only, since both modes hold it.
++# again for hold repair. scan_en stays free, so that its paths to the SE pins
++# of the scan flops and clock gates are repaired with the tester's budget.
+ set_case_analysis 1 [get_ports test_mode]
+-set scan_enables {}
+-foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
+-  lappend scan_enables [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+-}
+-set_case_analysis 1 $scan_enables
+-set_false_path -from [get_ports scan_en]
+ 
+ # After routing, a chain's first flop missed hold by 24 ps more than this
+ # session had estimated, so the heads' clock pins get more hold uncertainty
+--- a/mk/flow_eco.mk
++++ b/mk/flow_eco.mk
+@@ -13,7 +13,7 @@
+ ECO_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
+ # hold uncertainty added at the pins behind a split leaf, for the leaf wire
+ ECO_LEAF_MARGIN ?= 25
+-ECO_INPUTS := flow/eco.tcl flow/eco_coupling.tcl flow/eco_common.tcl flow/final_rc.tcl mk/flow_eco.mk \
++ECO_INPUTS := flow/eco.tcl flow/eco_coupling.tcl flow/eco_common.tcl flow/final_rc.tcl mk/flow_eco.mk constraints/fse_shift.sdc \
+   scripts/views_extract.tcl scripts/coupling_spef.py
+ ECO_EXTRACT = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads 1 scripts/views_extract.tcl
+ 
+@@ -40,16 +40,18 @@
+ 	  ECO_LEAF_MARGIN=$(ECO_LEAF_MARGIN)
+ 	test -f $@
+ 
+-# the first round's wires, extracted as for sign-off
+-$(ECO_RESULTS)/7_1_coupling.spef: $(ECO_RESULTS)/7_1_coupling.odb
+-	VIEWS_DB=$< VIEWS_HOST_BUS=0 VIEWS_KEEP_COUPLING=0 VIEWS_SPEF=$@ $(ECO_EXTRACT) > $(@D)/7_1_extract.log 2>&1 || \
++# the first round's wires with the bus, grounded at 2 and 0 as before it
++$(ECO_RESULTS)/7_1_bus_2.spef $(ECO_RESULTS)/7_1_bus_0.spef &: $(ECO_RESULTS)/7_1_coupling.odb
++	VIEWS_DB=$< VIEWS_HOST_BUS=1 VIEWS_KEEP_COUPLING=1 VIEWS_SPEF=$(@D)/7_1_bus.spef $(ECO_EXTRACT) > $(@D)/7_1_extract.log 2>&1 || \
+ 	  { tail -5 $(@D)/7_1_extract.log; exit 1; }
+ 	! grep -E '^\[ERROR' $(@D)/7_1_extract.log
++	python3 scripts/coupling_spef.py $(@D)/7_1_bus.spef 2:$(@D)/7_1_bus_2.spef 0:$(@D)/7_1_bus_0.spef
++	rm $(@D)/7_1_bus.spef
+ 
+-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/7_1_coupling.odb $(ECO_RESULTS)/7_1_coupling.spef
++$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/7_1_coupling.odb $(ECO_RESULTS)/7_1_bus_2.spef $(ECO_RESULTS)/7_1_bus_0.spef
+ 	rm -f $@
+ 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_2_$(ECO_VARIANT) \
+-	  ECO_INPUT_ODB=$< ECO_INPUT_SPEF=$(ECO_RESULTS)/7_1_coupling.spef \
++	  ECO_INPUT_ODB=$< ECO_SPEF_LATE=$(ECO_RESULTS)/7_1_bus_2.spef ECO_SPEF_EARLY=$(ECO_RESULTS)/7_1_bus_0.spef \
+ 	  ECO_ODB=$@ ECO_SDC=$(CURDIR)/constraints/fse_shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+ 	  ECO_HEAD_MARGIN=$(ECO_HEAD_MARGIN)
+ 	test -f $@
