@@ -1,4 +1,4 @@
-# Release 1.2, first stage: the clock nets routed again with a non-default
+# Crosstalk-bound ECO (deferred), first stage: the clock nets routed again with a non-default
 # rule that keeps every other net's wire at least one free track away, so
 # that their coupling, which the crosstalk bound scales by 0 on early paths
 # and 2 on late ones, falls to what a wire two tracks off contributes. No

@@ -1,4 +1,4 @@
-# Procedures that release 1.2's timing rounds and trials share.
+# Procedures that the crosstalk-bound ECO's timing rounds and trials share.
 
 # The crosstalk bound's parasitics at both corners: the late SPEF holds the
 # bus coupling grounded at 2 and the block's own coupling doubled, read at

@@ -1,4 +1,4 @@
-# Release 1.2, a timing round at the crosstalk bound in one mode. Every
+# Crosstalk-bound ECO (deferred), a timing round at the crosstalk bound in one mode. Every
 # coupling capacitance of the block, and the coupling to a wire on every
 # reserved M7 track, counts twice on late paths and not at all on early
 # ones. The late SPEF has the bus coupling grounded at 2 and the block's

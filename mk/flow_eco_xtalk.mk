@@ -1,4 +1,4 @@
-# Release 1.2: the block's own crosstalk closed at its bound, as an ECO on
+# Deferred, not a release: the block's own crosstalk closed at its bound, as an ECO on
 # release 1.1's final database, in the flow variant xtalk. The bound scales
 # every coupling capacitance of the block, and the coupling to a wire on
 # every reserved M7 track, by 2 on late paths and 0 on early ones. No

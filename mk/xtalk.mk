@@ -1,7 +1,7 @@
-# Release 1.2's views and checks are release 1.0's and 1.1's rules, pointed
+# The deferred crosstalk-bound ECO's views and checks are release 1.0's and 1.1's rules, pointed
 # at the final layout of the flow variant xtalk and writing under
 # build/xtalk. Its RTL and bench are release 1.1's patched copy, since the
-# release changes no function. This file is read before mk/flow*.mk, so its
+# ECO changes no function. This file is read before mk/flow*.mk, so its
 # settings stay recursive and no rule line names a directory of theirs.
 XTALK_WORK ?= $(abspath $(BUILD))/xtalk
 XTALK_DB ?= $(XTALK_RESULTS)/6_final.odb
@@ -15,8 +15,8 @@ XTALK_CLEAR_ARGS = CLEAR_DB=$(abspath $(XTALK_DB)) CLEAR_NETLIST=$(abspath $(XTA
   xtalk-check-floorplan xtalk-layout-image
 
 # views, abstract checks and the bus-only coupling rule of releases 1.0 and 1.1
-XTALK_VIEWS_NOTICE := generated file, written by make xtalk-views and copied to views/1.2 by make xtalk-views-commit, do not edit
-XTALK_VIEWS_COMMITTED ?= views/1.2
+XTALK_VIEWS_NOTICE := generated file, written by make xtalk-views and copied to views/xtalk by make xtalk-views-commit, do not edit
+XTALK_VIEWS_COMMITTED ?= views/xtalk
 XTALK_VIEWS_ARGS = VIEWS=$(XTALK_WORK)/views VIEWS_DB=$(abspath $(XTALK_DB)) VIEWS_COMMITTED=$(XTALK_VIEWS_COMMITTED) \
   VIEWS_NOTICE='$(XTALK_VIEWS_NOTICE)'
 
@@ -38,14 +38,14 @@ xtalk-check-lef-committed:
 xtalk-bus-coupling:
 	@$(MAKE) --no-print-directory coupling $(XTALK_VIEWS_ARGS)
 
-# IR report, with the workload's power from release 1.2's configuration
+# IR report, with the workload's power from the ECO's configuration
 xtalk-ir-report: clear-src
 	@$(MAKE) --no-print-directory ir-report IR_CONFIG=signoff/fse_xtalk.toml IR_RESULTS=$(XTALK_RESULTS) \
 	  IR_WORK=$(XTALK_WORK)/ir IR_REPORT_DB=$(abspath $(XTALK_DB))
 
 # scan flush, four-state reset, SLVT share, netlist bench and floorplan, by
 # release 1.1's rules: their failing cases spoil copies of this layout, or of
-# the patched RTL, which release 1.2 shares
+# the patched RTL, which the ECO shares
 xtalk-check-cells xtalk-check-scan xtalk-check-scan-bad xtalk-check-xcheck xtalk-check-xcheck-bad xtalk-check-slvt \
 xtalk-check-bench-netlist xtalk-check-bench-netlist-bad xtalk-check-floorplan: xtalk-%:
 	@$(MAKE) --no-print-directory clear-$* $(XTALK_CLEAR_ARGS)
@@ -53,10 +53,10 @@ xtalk-check-bench-netlist xtalk-check-bench-netlist-bad xtalk-check-floorplan: x
 xtalk-check-slvt-bad:
 	@$(MAKE) --no-print-directory check-slvt-bad FLOW_LOGS=$(XTALK_WORK)/slvt
 
-# release 1.2's layout pictures, beside the earlier releases'
+# the ECO's layout pictures
 xtalk-layout-image:
 	@$(MAKE) --no-print-directory layout-image IMAGE_ODB=$(abspath $(XTALK_DB)) IMAGE_WORK=$(XTALK_WORK)/image \
-	  IMAGE_PNG=doc/layout-1.2.png IMAGE_CONGESTION=doc/congestion-1.2.png IMAGE_TITLE='fse release 1.2, xtalk/6_final.odb'
+	  IMAGE_PNG=doc/layout-xtalk.png IMAGE_CONGESTION=doc/congestion-xtalk.png IMAGE_TITLE='fse crosstalk ECO, xtalk/6_final.odb'
 
 # Trial of setup repair at the bound on a stage of the ECO, judged with the
 # new cells' wires estimated and never written back (attempt (b) of run

@@ -1,4 +1,4 @@
-# Release 1.2's crosstalk bound: every coupling capacitance of the block, and
+# The deferred crosstalk-bound ECO: every coupling capacitance of the block, and
 # a wire on every reserved M7 track, grounded at 2 on late paths and 0 on early
 # ones. The extractions are views.mk's own, pointed at a layout with VIEWS and
 # VIEWS_DB, and each run reads the mode's own constraints.

@@ -7,7 +7,7 @@ design = "build/clear/design.json"
 stage = "6_final"
 
 [files]
-# Release 1.2 changes no function, so its reference is release 1.1's: the
+# The crosstalk-bound ECO changes no function, so its reference is release 1.1's: the
 # patched RTL resynthesised incrementally (make clear-equiv-reference), and
 # its design is release 1.1's patched copy
 synth = "build/clear/equiv_reference.v"
@@ -141,17 +141,17 @@ min = 0.0117
 # hand-off views committed by make xtalk-views-commit, against those that
 # make xtalk-views has just built from the same checkout
 [[rebuilt]]
-committed = "views/1.2/fse.lef"
+committed = "views/xtalk/fse.lef"
 built = "build/xtalk/views/fse.lef"
 
 [[rebuilt]]
-committed = "views/1.2/fse_ss.lib"
+committed = "views/xtalk/fse_ss.lib"
 built = "build/xtalk/views/fse_ss.lib"
 
 [[rebuilt]]
-committed = "views/1.2/fse_tt.lib"
+committed = "views/xtalk/fse_tt.lib"
 built = "build/xtalk/views/fse_tt.lib"
 
 [[rebuilt]]
-committed = "views/1.2/fse_ff.lib"
+committed = "views/xtalk/fse_ff.lib"
 built = "build/xtalk/views/fse_ff.lib"
