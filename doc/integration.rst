@@ -211,7 +211,7 @@ at the same time as the block's. The inside figure is what is left of the
    * - clocks
      - ``clk``, ``scan_clk`` in
      - south, M5
-     - clock roots
+     - clock roots (``scan_clk`` clocks nothing and may run or stop)
      - see Clocks, reset and test
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]`` in
@@ -282,9 +282,10 @@ scan_clk  10 ns        every register while ``test_mode`` is high, asynchronous 
 ========  ===========  =====================================================================
 
 ``test_mode`` is static and selects one of the two clocks at the root mux of
-the block's tree. ``clk`` and ``scan_clk`` never run in one mode, so no
+the block's tree. Each mode clocks every register from one of the two, so no
 transfer crosses between them, and the top level needs no synchroniser or
-exception between the two.
+exception between the two. While ``test_mode`` is low, ``scan_clk`` clocks
+nothing and may run or stop.
 
 Reset
 ~~~~~
@@ -300,6 +301,10 @@ this order:
 3. One cycle later the core reset acts on the control registers.
 4. After ``rst_n`` rises and passes the synchroniser, the block clears every
    table in a sweep of 256 cycles and then raises ``s_axis_tready``.
+   Counting the first rising edge of ``clk`` that samples ``rst_n`` high as
+   edge 0, ``s_axis_tready`` rises after edge 260, so the first descriptor
+   can be accepted at edge 261. In ``test_mode`` it rises two ``scan_clk``
+   edges earlier.
 
 The minimum reset is four ``clk`` cycles of ``rst_n`` low. Descriptors in
 flight and beats waiting when the reset acts are dropped without a beat.

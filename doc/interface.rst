@@ -21,7 +21,7 @@ Port               Dir  Width  Side   Function
 ``m_axis_tuser``   out  2      east   beat kind
 ``m_axis_tvalid``  out  1      east   beat valid
 ``m_axis_tready``  in   1      east   beat taken at a rising edge where valid and ready are both high
-``scan_clk``       in   1      south  scan shift clock, 10 ns, asynchronous to ``clk``
+``scan_clk``       in   1      south  scan shift clock, 10 ns, asynchronous to ``clk``; while ``test_mode`` is low it clocks nothing and may run or stop
 ``test_mode``      in   1      south  static; high selects ``scan_clk`` for every register
 ``scan_en``        in   1      south  shift enable
 ``scan_in``        in   8      south  scan chain inputs
@@ -102,7 +102,8 @@ Tables written by ``WRITE``
      - \-
      - answered with ``BAD_REQUEST``, nothing written
 
-Address bit 7 is ignored for tables 0 and 1. A ``WRITE`` returns ``OK``.
+Address bit 7 is ignored for tables 0 and 1. Data bits that a table does not
+list are ignored. A ``WRITE`` returns ``OK``.
 
 Beats
 -----
@@ -282,9 +283,15 @@ and no port accepts a transfer while the logic behind it is in reset. The
 minimum reset is four ``clk`` cycles of ``rst_n`` low. Every descriptor in
 flight when the reset acts is dropped without a beat, and every beat waiting
 is dropped. After ``rst_n`` rises, the sweep clears every table in 256 cycles,
-then ``s_axis_tready`` rises. After the sweep every table entry reads as zero:
-every VF key and flow entry is invalid, every RSS queue and VF action vf is 0,
-and every counter is 0. The stash is empty and the secret has its reset value.
+then ``s_axis_tready`` rises. Counting the first rising edge of ``clk`` that
+samples ``rst_n`` high as edge 0, ``s_axis_tready`` rises after edge 260, so
+the first descriptor can be accepted at edge 261. After the sweep every table
+entry reads as zero: every VF key and flow entry is invalid, every RSS queue
+and VF action vf is 0, and every counter is 0. The stash is empty and the
+secret has its reset value.
 
-In ``test_mode`` the synchroniser is bypassed and ``rst_n`` acts directly.
-``scan_clk`` has no reset.
+In ``test_mode`` the synchroniser is bypassed and ``rst_n`` acts directly,
+and ``s_axis_tready`` rises two ``scan_clk`` edges earlier. ``scan_clk`` has
+no reset. ``test_mode`` changes only while ``clk`` and ``scan_clk`` are both
+stopped low, and after it falls a reset of at least the minimum length comes
+before the first descriptor.
