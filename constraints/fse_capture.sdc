@@ -16,10 +16,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# the SRAM views are typical only, so their delays carry 10% each way
+# The SRAM views are typical only, so their delays carry 10% each way, and
+# their setup and hold checks 10% more (50 ps in the views, 55 ps here).
+# OpenSTA applies the late check derate to setup and the early one to hold.
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64} {
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+  set_timing_derate -cell_check -early 1.10 [get_lib_cells */$macro]
+  set_timing_derate -cell_check -late 1.10 [get_lib_cells */$macro]
 }
 
 # port environment

@@ -26,11 +26,13 @@ step hash make tb-hash tb-hash-bad tb-churn-bad tb-scan-out-bad
 step function signoff run signoff/fse.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 # release 1.1: the patches of eco/ applied to a copy, and its function sign-off
 step function-clear bash -c 'make clear-src clear-tb-bad clear-equiv-reference-cases && signoff run signoff/fse_clear.toml --only lock,design,bench,coverage,mutants --out build/ci/function-clear'
-# release 1.2: no function changes, so it reads release 1.1's patched copy
-step function-xtalk bash -c 'make clear-src && signoff run signoff/fse_xtalk.toml --only lock,design,bench,coverage,mutants --out build/ci/function-xtalk'
-step flow make ci-flow ci-flow-bad
-step early make ci-early
-step floorplan make check-floorplan
+# release 1.2: release 1.1's copy with the hash patches, its rank test, the
+# fill of one service's flows on the old matrices, and its function sign-off
+step function-hash bash -c 'make hash-src hash-rank hash-rank-bad hash-service-bad && signoff run signoff/fse_hash.toml --only lock,design,bench,coverage,mutants --out build/ci/function-hash'
+# the flow through global placement, of release 1.2 in its copy
+step flow make hash-ci-flow
+step early make hash-ci-early
+step floorplan make hash-ci-floorplan
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"

@@ -1,8 +1,9 @@
 #!/bin/bash
 # the flow to GDS, the hand-off views, the project's own checks on the final
 # layout and the full sign-off in every mode, for release 1.0, then for
-# release 1.1's ECO on its final database, then for release 1.2's ECO on
-# release 1.1's; every step runs, and the count of failed steps ends it
+# release 1.1's ECO on its final database, and for release 1.2, a new run in
+# a patched copy of the tree; every step runs, and the count of failed steps
+# ends it
 cd "$(dirname "$0")/.."
 steps=build/signoff-steps
 rm -rf $steps
@@ -31,43 +32,57 @@ unrun() {
   echo FAIL > "$steps/$name.result"
 }
 
-# the layout, without which nothing else can run
+# Release 1.2's flow reads none of release 1.0's stages, so it runs beside
+# them from the start; its lines follow once release 1.1's have ended.
+(step hash make hash-src hash) &
+
+# release 1.0's layout, without which none of its lines or release 1.1's can run
 step flow make final eco
 if [ "$(cat $steps/flow.result)" != pass ]; then
   tail -n 20 $steps/flow.log
   echo "the flow did not reach GDS"
-  exit 1
 fi
+release_steps="cells ir scan xcheck slvt bench-netlist views lef lef-committed coupling floorplan signoff"
+if [ "$(cat $steps/flow.result)" = pass ]; then
 
-# Five lines of checks share the cores. Within a line the steps run in turn,
-# because they share prerequisites. The lines that read the views start once
-# make views has ended, since the sign-off compares the committed abstract and
-# timing models with the views just built.
-# the cell models that two lines read are built before they start
-step cells make check-cells
-(step ir make ir-report ir-report-bad) &
-release="$!"
-(step scan make check-scan check-scan-bad
- step xcheck make check-xcheck check-xcheck-bad
- step slvt make check-slvt check-slvt-bad) &
-release="$release $!"
-(step bench-netlist make check-bench-netlist check-bench-netlist-bad) &
-step views make views
-(step lef make check-lef check-lef-bad
- step lef-committed make check-lef-committed
- step coupling make coupling) &
-release="$release $!"
-# SIGNOFF_ARGS passes --record after a change that moves the main figures
-(step floorplan make check-floorplan; step signoff signoff run signoff/fse.toml -j 6 ${SIGNOFF_ARGS:-}) &
-release="$release $!"
+  # Five lines of checks share the cores. Within a line the steps run in turn,
+  # because they share prerequisites. The lines that read the views start once
+  # make views has ended, since the sign-off compares the committed abstract and
+  # timing models with the views just built.
+  # the cell models that two lines read are built before they start
+  step cells make check-cells
+  (step ir make ir-report ir-report-bad) &
+  release="$!"
+  (step scan make check-scan check-scan-bad
+   step xcheck make check-xcheck check-xcheck-bad
+   step slvt make check-slvt check-slvt-bad) &
+  release="$release $!"
+  (step bench-netlist make check-bench-netlist check-bench-netlist-bad) &
+  step views make views
+  (step lef make check-lef check-lef-bad
+   step lef-committed make check-lef-committed
+   step coupling make coupling) &
+  release="$release $!"
+  # SIGNOFF_ARGS passes --record after a change that moves the main figures
+  (step floorplan make check-floorplan; step signoff signoff run signoff/fse.toml -j 6 ${SIGNOFF_ARGS:-}) &
+  release="$release $!"
+else
+  for name in $release_steps; do
+    unrun $name "make final eco did not reach GDS"
+  done
+fi
 
 # Release 1.1's ECO routes on 12 threads, so it starts once release 1.0's
 # lines but the netlist testbench (3 threads) have ended. Its own lines
 # follow the same pattern once it has ended.
-wait $release
+[ -z "${release:-}" ] || wait $release
 # the patched copy, its resynthesis and the reference of equivalence come
 # first: the ECO stage itself reads none of them
-step clear make clear-src clear-synth clear-equiv-reference clear
+if [ "$(cat $steps/flow.result)" = pass ]; then
+  step clear make clear-src clear-synth clear-equiv-reference clear
+else
+  unrun clear "make final eco did not reach GDS"
+fi
 clear_steps="clear-cells clear-views clear-lef clear-lef-committed clear-coupling clear-ir clear-scan clear-xcheck clear-bench-netlist clear-slvt clear-tb-bad clear-floorplan clear-signoff clear-equiv"
 if [ "$(cat $steps/clear.result)" = pass ]; then
   # the patched copy is made once, ahead of the lines that read it
@@ -91,32 +106,27 @@ else
   done
 fi
 
-# Release 1.2's ECO routes on 12 threads too, so it starts once release
-# 1.1's lines have ended, and its own lines follow the same pattern.
+# release 1.2's lines, once its flow and release 1.1's lines have ended
 wait
-xtalk_steps="xtalk-cells xtalk-views xtalk-lef xtalk-lef-committed xtalk-bus-coupling xtalk-coupling xtalk-ir xtalk-scan xtalk-xcheck xtalk-bench-netlist xtalk-slvt xtalk-floorplan xtalk-signoff"
-if [ "$(cat $steps/clear.result)" = pass ]; then
-  step xtalk make xtalk
+hash_steps="hash-cells hash-views hash-lef hash-lef-committed hash-coupling hash-scan-en hash-ir hash-scan hash-xcheck hash-bench-netlist hash-slvt hash-tb-bad hash-floorplan hash-signoff"
+if [ "$(cat $steps/hash.result)" = pass ]; then
+  step hash-cells make hash-check-cells
+  (step hash-ir make hash-ir-report) &
+  (step hash-scan make hash-check-scan hash-check-scan-bad
+   step hash-xcheck make hash-check-xcheck hash-check-xcheck-bad
+   step hash-slvt make hash-check-slvt hash-check-slvt-bad) &
+  (step hash-bench-netlist make hash-check-bench-netlist hash-check-bench-netlist-bad) &
+  step hash-views make hash-views
+  (step hash-lef make hash-check-lef hash-check-lef-bad
+   step hash-lef-committed make hash-check-lef-committed
+   step hash-coupling make hash-coupling hash-coupling-bad
+   step hash-scan-en make hash-check-scan-en hash-check-scan-en-bad) &
+  (step hash-tb-bad make hash-rank hash-rank-bad hash-service-bad
+   step hash-floorplan make hash-check-floorplan
+   step hash-signoff signoff run signoff/fse_hash.toml -j 6 ${SIGNOFF_ARGS:-}) &
 else
-  unrun xtalk "make clear did not reach GDS"
-fi
-if [ "$(cat $steps/xtalk.result)" = pass ]; then
-  step xtalk-cells make clear-src xtalk-check-cells
-  (step xtalk-ir make xtalk-ir-report) &
-  (step xtalk-scan make xtalk-check-scan xtalk-check-scan-bad
-   step xtalk-xcheck make xtalk-check-xcheck xtalk-check-xcheck-bad
-   step xtalk-slvt make xtalk-check-slvt xtalk-check-slvt-bad) &
-  (step xtalk-bench-netlist make xtalk-check-bench-netlist xtalk-check-bench-netlist-bad) &
-  step xtalk-views make xtalk-views
-  (step xtalk-lef make xtalk-check-lef xtalk-check-lef-bad
-   step xtalk-lef-committed make xtalk-check-lef-committed
-   step xtalk-bus-coupling make xtalk-bus-coupling
-   step xtalk-coupling make xtalk-coupling xtalk-coupling-bad) &
-  (step xtalk-floorplan make xtalk-check-floorplan
-   step xtalk-signoff signoff run signoff/fse_xtalk.toml -j 6 ${SIGNOFF_ARGS:-}) &
-else
-  for name in $xtalk_steps; do
-    unrun $name "make xtalk did not reach GDS"
+  for name in $hash_steps; do
+    unrun $name "make hash did not reach GDS"
   done
 fi
 wait
@@ -124,7 +134,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in flow cells views lef lef-committed coupling ir scan xcheck bench-netlist slvt floorplan signoff clear $clear_steps xtalk $xtalk_steps; do
+for name in flow $release_steps clear $clear_steps hash $hash_steps; do
   result=$(cat "$steps/$name.result" 2>/dev/null || echo FAIL)
   echo "== $name: $(cat "$steps/$name.command" 2>/dev/null), $(cat "$steps/$name.start" 2>/dev/null) to $(cat "$steps/$name.end" 2>/dev/null) UTC"
   if [ "$result" = pass ]; then
@@ -137,7 +147,7 @@ for name in flow cells views lef lef-committed coupling ir scan xcheck bench-net
     tail -n 20 "$steps/$name.log" 2>/dev/null | sed 's/^/   /'
   fi
 done
-grep -hE '^SIGNOFF' $steps/signoff.log $steps/clear-signoff.log $steps/xtalk-signoff.log 2>/dev/null
+grep -hE '^SIGNOFF' $steps/signoff.log $steps/clear-signoff.log $steps/hash-signoff.log 2>/dev/null
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
