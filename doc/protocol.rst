@@ -109,12 +109,21 @@ but its bubble not yet granted
 write or swap bubble already granted                completes
 ==================================================  ================================================
 
+A ``DELETE`` accepted at the edge that would grant an engine bubble takes
+that slot. The engine's request is not granted, and a write or swap that it
+had chosen is dropped as one not yet granted.
+
 When the fence lifts, the engine reads its stash entry again, keeping its
 kick count and the way the entry came from. If the ``DELETE`` has emptied
 that stash entry, the move ends. If an ``INSERT`` has since filled it, the
 engine moves the new key. Because ``DELETE`` bubbles count towards the
 16-slot spacing, the first engine bubble after a ``DELETE`` accepted at edge
 *A* comes at edge *A + 18* or later, well after the fence lifts at *A + 4*.
+
+With ``DELETE`` descriptors accepted 33 or fewer cycles apart, each drops the
+engine's read before its swap or write is granted, so no move advances, and
+an ``INSERT`` can answer ``FULL`` until two ``DELETE`` descriptors come at
+least 34 cycles apart.
 
 Protocol models
 ---------------
@@ -214,10 +223,10 @@ The cases use these keys and actions. All keys have ``h0 = 0``.
 =====  =================  ======  ======================
 Name   Key                ``h1``  Role
 =====  =================  ======  ======================
-K1     ``0x101``          1       model key 1
-K2     ``0x10100``        1       model key 2
-K3     ``0x202``          0       model key 3, first start state
-K4     ``0x100000100``    1       model key 3, second start state
+K1     ``0x101``          3       model key 1
+K2     ``0x800100``       3       model key 2
+K3     ``0x202``          6       model key 3, first start state
+K4     ``0x4000000100``   3       model key 3, second start state
 =====  =================  ======  ======================
 
 Action A is ``0x00012001`` (queue 1, direct, rule 1) and action B is
@@ -237,7 +246,7 @@ repeated after the stash drains.
 
 Placement prefix P3 is ``INSERT`` K3 A followed by 40 cycles of lookups, after
 which K3 is in way 0 row 0. Prefix P31 is P3, then ``INSERT`` K1 A and 40
-cycles of lookups, after which K1 is in way 1 row 1. P41 is the same with K4
+cycles of lookups, after which K1 is in way 1 row 3. P41 is the same with K4
 in place of K3.
 
 ========  ====================================================================  ===============================================
@@ -266,4 +275,4 @@ TU8 is the message model's counterexample and TU9 the pipeline model's; the
 sweep over *d* places the second ``INSERT`` against every edge of the
 engine's next bubble. TU4 to TU6 are the ``DELETE`` cases of an entry in
 motion, and TU7 the abandoned chain. In TU7 the chain of six kicks ends with
-K2 back in the stash, K4 in way 0 row 0 and K1 in way 1 row 1.
+K2 back in the stash, K4 in way 0 row 0 and K1 in way 1 row 3.

@@ -28,7 +28,7 @@ step function signoff run signoff/fse.toml --only lock,design,bench,coverage,mut
 step function-clear bash -c 'make clear-src clear-tb-bad clear-equiv-reference-cases && signoff run signoff/fse_clear.toml --only lock,design,bench,coverage,mutants --out build/ci/function-clear'
 # release 1.2: release 1.1's copy with the hash patches, its rank test, the
 # fill of one service's flows on the old matrices, and its function sign-off
-step function-hash bash -c 'make hash-src hash-rank hash-rank-bad hash-service-bad && signoff run signoff/fse_hash.toml --only lock,design,bench,coverage,mutants --out build/ci/function-hash'
+step function-hash bash -c 'make hash-src hash-rank hash-rank-bad hash-service hash-service-bad && signoff run signoff/fse_hash.toml --only lock,design,bench,coverage,mutants --out build/ci/function-hash'
 # the flow through global placement, of release 1.2 in its copy
 step flow make hash-ci-flow
 step early make hash-ci-early

@@ -121,7 +121,7 @@ if [ "$(cat $steps/hash.result)" = pass ]; then
    step hash-lef-committed make hash-check-lef-committed
    step hash-coupling make hash-coupling hash-coupling-bad
    step hash-scan-en make hash-check-scan-en hash-check-scan-en-bad) &
-  (step hash-tb-bad make hash-rank hash-rank-bad hash-service-bad
+  (step hash-tb-bad make hash-rank hash-rank-bad hash-service hash-service-bad
    step hash-floorplan make hash-check-floorplan
    step hash-signoff signoff run signoff/fse_hash.toml -j 6 ${SIGNOFF_ARGS:-}) &
 else

@@ -96,3 +96,9 @@ built = "build/hash/build/views/fse_tt.lib"
 [[rebuilt]]
 committed = "views/1.2/fse_ff.lib"
 built = "build/hash/build/views/fse_ff.lib"
+
+# one service's flows fill the table as random keys do (the fill run's
+# second part)
+[[goal]]
+figure = "bench_service_flows"
+min = 200
