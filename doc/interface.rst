@@ -139,18 +139,16 @@ Hashes
 
 All hashes are linear over GF(2). Bit *i* of the flow key is ``key[i]``.
 
-* Flow indices. Byte *k* of the key is ``b[k] = key[8k+7:8k]``, and word
-  *r* (*r* = 0 to 7) is the low byte ``b[2r]`` and the high byte
-  ``b[2r+1]``. With ``rotl(x, r)`` the 8-bit left rotation by *r* and
-  ``xtime(x)`` the product with *x* in GF(2^8) modulo
-  x^8 + x^4 + x^3 + x^2 + 1 (``{x[6:0], 0}``, XORed with ``0x1d`` when
-  ``x[7]`` is set), the index of way 0 is
-  ``h0 = XOR over r of rotl(b[2r] ^ b[2r+1], r)`` and the index of way 1
-  is ``h1 = XOR over r of rotl(b[2r] ^ xtime(b[2r+1]), r)``. Each matrix
-  has rank 8, and the 16 rows together have rank 16. The same ranks hold on
-  every aligned 16-bit word alone, and every aligned byte alone reaches all
-  256 rows of each way, so any one field of the key (an address, a port)
-  spreads over every row of both ways.
+* Flow indices. Byte *k* of the key is ``b[k] = key[8k+7:8k]``, for *k* = 0
+  to 15. In GF(2^8) modulo x^8 + x^4 + x^3 + x^2 + 1, where the product with
+  *x* is ``{v[6:0], 0}`` XORed with ``0x1d`` when ``v[7]`` is set, the index
+  of way 0 is ``h0`` = XOR over *k* of x^k times ``b[k]``, and the index of
+  way 1 is ``h1`` = XOR over *k* of x^2k times ``b[k]``. Each matrix has
+  rank 8, and the 16 rows together have rank 16. Because the ratio of the
+  two ways, x^k, differs for every byte, any two bytes of the key together
+  reach all 65,536 pairs of rows. Keys that differ in any one or two bytes,
+  or in an aligned field of two bytes or more (an address, a port), are
+  therefore spread over the pairs of rows as random keys are.
 * VF index, ``v[r]`` for *r* = 0 to 6: the parity of every bit *i* of the
   60-bit value ``{VLAN, MAC}`` (MAC in bits 47 to 0) with ``i mod 7 = r``.
 * RSS hash: the Toeplitz hash of the 128-bit key with the 160-bit secret
