@@ -223,10 +223,10 @@ The cases use these keys and actions. All keys have ``h0 = 0``.
 =====  =================  ======  ======================
 Name   Key                ``h1``  Role
 =====  =================  ======  ======================
-K1     ``0x101``          3       model key 1
-K2     ``0x800100``       3       model key 2
-K3     ``0x202``          6       model key 3, first start state
-K4     ``0x4000000100``   3       model key 3, second start state
+K1     ``0x2040``         192     model key 1
+K2     ``0x81000``        192     model key 2
+K3     ``0x4080``         157     model key 3, first start state
+K4     ``0x2040000``      192     model key 3, second start state
 =====  =================  ======  ======================
 
 Action A is ``0x00012001`` (queue 1, direct, rule 1) and action B is
@@ -246,7 +246,7 @@ repeated after the stash drains.
 
 Placement prefix P3 is ``INSERT`` K3 A followed by 40 cycles of lookups, after
 which K3 is in way 0 row 0. Prefix P31 is P3, then ``INSERT`` K1 A and 40
-cycles of lookups, after which K1 is in way 1 row 3. P41 is the same with K4
+cycles of lookups, after which K1 is in way 1 row 192. P41 is the same with K4
 in place of K3.
 
 ========  ====================================================================  ===============================================
@@ -275,4 +275,4 @@ TU8 is the message model's counterexample and TU9 the pipeline model's; the
 sweep over *d* places the second ``INSERT`` against every edge of the
 engine's next bubble. TU4 to TU6 are the ``DELETE`` cases of an entry in
 motion, and TU7 the abandoned chain. In TU7 the chain of six kicks ends with
-K2 back in the stash, K4 in way 0 row 0 and K1 in way 1 row 3.
+K2 back in the stash, K4 in way 0 row 0 and K1 in way 1 row 192.

@@ -11,50 +11,49 @@
                   "+test=credits",
 --- a/tb/fse_model.sv
 +++ b/tb/fse_model.sv
-@@ -26,11 +26,19 @@
+@@ -26,11 +26,16 @@
  
    // hashes
  
-+  function automatic logic [7:0] rotate_left(logic [7:0] value, int r);
-+    return 8'((value << r) | (value >> (8 - r)));
-+  endfunction
-+
 +  function automatic logic [7:0] times_x(logic [7:0] value);
 +    return {value[6:0], 1'b0} ^ (value[7] ? 8'h1d : 8'h00);
 +  endfunction
 +
++  // x^k times byte k, and x^2k times byte k, by Horner's rule
    function automatic logic [7:0] flow_row0(logic [127:0] key);
      logic [7:0] row;
      row = '0;
 -    for (int i = 0; i < 128; i++) begin
 -      row[i % 8] ^= key[i];
-+    for (int r = 0; r < 8; r++) begin
-+      row ^= rotate_left(key[16 * r +: 8] ^ key[16 * r + 8 +: 8], r);
++    for (int k = 15; k >= 0; k--) begin
++      row = times_x(row) ^ key[8 * k +: 8];
      end
      return row;
    endfunction
-@@ -39,9 +47,7 @@
+@@ -38,10 +43,8 @@
+   function automatic logic [7:0] flow_row1(logic [127:0] key);
      logic [7:0] row;
      row = '0;
-     for (int r = 0; r < 8; r++) begin
+-    for (int r = 0; r < 8; r++) begin
 -      for (int i = 16 * r + 1; i <= 16 * r + 15; i++) begin
 -        row[r] ^= key[i];
 -      end
-+      row ^= rotate_left(key[16 * r +: 8] ^ times_x(key[16 * r + 8 +: 8]), r);
++    for (int k = 15; k >= 0; k--) begin
++      row = times_x(times_x(row)) ^ key[8 * k +: 8];
      end
      return row;
    endfunction
-@@ -68,32 +74,26 @@
+@@ -68,32 +71,26 @@
      return hash;
    endfunction
  
 -  // A key with chosen rows in both ways. Flipping bits 16r and 16r+8
 -  // toggles row1[r] alone, bit 0 toggles row0[0] alone, and bits j, 0
 -  // and 8 toggle row0[j] alone, so the seed is corrected bit by bit.
-+  // A key with chosen rows in both ways. Word 0 enters the rows as
-+  // (low ^ high, low ^ times_x(high)), so a change of high ^ times_x(high)
-+  // in the difference of the two rows fixes the high byte, and the low
-+  // byte follows. The seed's word 0 is corrected that way.
++  // A key with chosen rows in both ways, made from the seed by changing
++  // bytes 0 and 1 alone. They add b0 + x b1 to row 0 and b0 + x^2 b1 to
++  // row 1, so the change of b1 is the value whose product with x + x^2 is
++  // the change of row 0 XOR row 1, and b0 then corrects row 0.
    function automatic logic [127:0] key_at(logic [7:0] row0, logic [7:0] row1, logic [127:0] seed);
      logic [127:0] key;
      logic [7:0] fix0;
@@ -79,12 +78,12 @@
 -        key[8] ^= 1'b1;
 +    high = '0;
 +    for (int value = 0; value < 256; value++) begin
-+      if ((8'(value) ^ times_x(8'(value))) == (fix0 ^ fix1)) begin
++      if ((times_x(8'(value)) ^ times_x(times_x(8'(value)))) == (fix0 ^ fix1)) begin
 +        high = 8'(value);
        end
      end
 +    key[15:8] ^= high;
-+    key[7:0] ^= fix0 ^ high;
++    key[7:0] ^= fix0 ^ times_x(high);
      return key;
    endfunction
  
@@ -96,15 +95,17 @@
  
 -  // protocol cases TU1 to TU9, on fixed keys whose rows are (0, 1) for K1,
 -  // K2 and K4 and (0, 0) for K3
-+  // protocol cases TU1 to TU9, on fixed keys whose rows are (0, 3) for K1,
-+  // K2 and K4 and (0, 6) for K3
++  // protocol cases TU1 to TU9, on fixed keys whose rows are (0, 192) for
++  // K1, K2 and K4 and (0, 157) for K3
  
-   localparam logic [127:0] K1 = 128'h101;
+-  localparam logic [127:0] K1 = 128'h101;
 -  localparam logic [127:0] K2 = 128'h10100;
-+  localparam logic [127:0] K2 = 128'h800100;
-   localparam logic [127:0] K3 = 128'h202;
+-  localparam logic [127:0] K3 = 128'h202;
 -  localparam logic [127:0] K4 = 128'h100000100;
-+  localparam logic [127:0] K4 = 128'h4000000100;
++  localparam logic [127:0] K1 = 128'h2040;
++  localparam logic [127:0] K2 = 128'h81000;
++  localparam logic [127:0] K3 = 128'h4080;
++  localparam logic [127:0] K4 = 128'h2040000;
    localparam logic [31:0] ACTION_A = 32'h00012001;
    localparam logic [31:0] ACTION_B = 32'h00022002;
  
@@ -264,15 +265,23 @@
 @@ -1,5 +1,5 @@
  #!/usr/bin/env tclsh
 -# The variants overlap and short are faulty matrices, and must fail.
-+# The variants old, overlap and short are faulty matrices, and must fail.
++# The variants old, word, overlap and short are faulty matrices, and must fail.
  
  proc rank {rows} {
      set rank 0
-@@ -28,47 +28,100 @@
+@@ -28,47 +28,124 @@
      return $rank
  }
  
 -set variant [expr {$argc > 0 ? [lindex $argv 0] : "spec"}]
++proc times_x {value} {
++    set product [expr {($value << 1) & 0xff}]
++    if {$value & 0x80} {
++        set product [expr {$product ^ 0x1d}]
++    }
++    return $product
++}
++
 +proc rotate_left {value r} {
 +    expr {(($value << $r) | ($value >> (8 - $r))) & 0xff}
 +}
@@ -297,29 +306,20 @@
 -    set mask 0
 -    for {set i [expr {16 * $r + $first}]} {$i <= 16 * $r + 15} {incr i} {
 -        set mask [expr {$mask | (1 << $i)}]
-+proc times_x {value} {
-+    set product [expr {($value << 1) & 0xff}]
-+    if {$value & 0x80} {
-+        set product [expr {$product ^ 0x1d}]
++# indices of the key with one bit set: x^k times byte k in way 0, x^2k in way 1
++proc index_of_bit {way bit} {
++    set value [expr {1 << ($bit % 8)}]
++    set power [expr {($bit / 8) * ($way + 1)}]
++    for {set i 0} {$i < $power} {incr i} {
++        set value [times_x $value]
      }
 -    lappend way1 $mask
-+    return $product
++    return $value
  }
  
 -if {$variant eq "short"} {
 -    lset way0 7 [lindex $way0 6]
 -} elseif {$variant ni {spec overlap}} {
-+# indices of the key with one bit set, as the interface defines them
-+proc index_of_bit {way bit variant} {
-+    set word [expr {$bit / 16}]
-+    set value [expr {1 << ($bit % 8)}]
-+    set high [expr {($bit % 16) >= 8}]
-+    if {$high && $way == 1 && $variant ne "overlap"} {
-+        set value [times_x $value]
-+    }
-+    return [rotate_left $value $word]
-+}
-+
 +# release 1.1: way 0 takes key bits i mod 8 = r, way 1 bits 16r+1 to 16r+15
 +proc old_index_of_bit {way bit} {
 +    if {$way == 0} {
@@ -331,8 +331,19 @@
 +    return [expr {1 << ($bit / 16)}]
 +}
 +
++# Way 0 takes word r as low ^ high and way 1 as low ^ x high, each rotated
++# left by r. Every word and byte has full rank, but two even or two odd
++# bytes of different words reach too few pairs of rows.
++proc word_index_of_bit {way bit} {
++    set value [expr {1 << ($bit % 8)}]
++    if {$way == 1 && ($bit % 16) >= 8} {
++        set value [times_x $value]
++    }
++    return [rotate_left $value [expr {$bit / 16}]]
++}
++
 +set variant [expr {$argc > 0 ? [lindex $argv 0] : "spec"}]
-+if {$variant ni {spec old overlap short}} {
++if {$variant ni {spec old word overlap short}} {
      puts "unknown variant $variant"
      exit 2
  }
@@ -343,10 +354,19 @@
 +    for {set r 0} {$r < 8} {incr r} {
 +        set mask 0
 +        for {set bit 0} {$bit < 128} {incr bit} {
-+            if {$variant eq "old"} {
-+                set index [old_index_of_bit $way $bit]
-+            } else {
-+                set index [index_of_bit $way $bit $variant]
++            switch $variant {
++                old {
++                    set index [old_index_of_bit $way $bit]
++                }
++                word {
++                    set index [word_index_of_bit $way $bit]
++                }
++                overlap {
++                    set index [index_of_bit 0 $bit]
++                }
++                default {
++                    set index [index_of_bit $way $bit]
++                }
 +            }
 +            if {($index >> $r) & 1} {
 +                set mask [expr {$mask | (1 << $bit)}]
@@ -360,13 +380,18 @@
 +    lset way0 7 [lindex $way0 6]
 +}
 +
-+# whole key, every aligned 16-bit word, every aligned byte
++# whole key, every aligned 16-bit word, every byte and every pair of bytes
 +set fields [list key [expr {(1 << 128) - 1}] {8 8 16}]
 +for {set word 0} {$word < 8} {incr word} {
 +    lappend fields "word $word" [expr {0xffff << (16 * $word)}] {8 8 16}
 +}
 +for {set byte 0} {$byte < 16} {incr byte} {
 +    lappend fields "byte $byte" [expr {0xff << (8 * $byte)}] {8 8 {}}
++}
++for {set first 0} {$first < 16} {incr first} {
++    for {set second [expr {$first + 1}]} {$second < 16} {incr second} {
++        lappend fields "bytes $first and $second" [expr {(0xff << (8 * $first)) | (0xff << (8 * $second))}] {{} {} 16}
++    }
 +}
 +
  set failed 0

@@ -18,16 +18,17 @@ HASH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno
 hash-rank: hash-src
 	cd $(HASH_SRC) && tclsh tests/hash_rank.tcl spec
 
-# release 1.1's matrices, a way 1 equal to way 0, and a repeated row
+# release 1.1's matrices, the per-word rotations that couple the ways over
+# two bytes, a way 1 equal to way 0, and a repeated row
 hash-rank-bad: hash-src
 	mkdir -p $(HASH_BENCH)
-	for variant in old overlap short; do \
+	for variant in old word overlap short; do \
 	  (cd $(HASH_SRC) && tclsh tests/hash_rank.tcl $$variant) > $(HASH_BENCH)/rank_$$variant.log 2>&1; \
 	  status=$$?; \
 	  grep -m 3 'FAIL' $(HASH_BENCH)/rank_$$variant.log; \
 	  test $$status -eq 1 && grep -qx "$$variant: FAIL" $(HASH_BENCH)/rank_$$variant.log || { echo "$$variant: not rejected"; exit 1; }; \
 	done
-	@echo "the old matrices, equal ways and a repeated row were rejected, as they must be"
+	@echo "the old matrices, the per-word rotations, equal ways and a repeated row were rejected, as they must be"
 
 # The service run alone, which design.json runs after the fill run. Every
 # seed must pass at both stash sizes.
