@@ -215,15 +215,15 @@ against the requirements and the plan.
      - No change.
      - ``cells_added`` of the ECO's sign-off, run 013: 179 (goal at most 300), of which 152 from the patch
 
-Release 1.2 review
-------------------
+Crosstalk-bound and capture review
+----------------------------------
 
-The capture mode of release 1.2 (``constraints/fse_capture.sdc``, the section
+The capture mode (``constraints/fse_capture.sdc``, the section
 Scan capture, and the RTL, scan stitch and crossing entries that it rests on)
 and the method of its crosstalk bound (``make xtalk-coupling`` with the
 extraction rules, scripts and run record 015 that it uses, and the ECO stages
 that read the same bound) were reviewed in the same way, against the
-requirements, the plan and release 1.2's targets. The cases were worked on
+requirements, the plan and the targets of the crosstalk-bound ECO, which is deferred. The cases were worked on
 release 1.1's final layout, with the rule's own extractions and OpenSTA
 sessions set up as the rule sets them up.
 
@@ -245,7 +245,7 @@ sessions set up as the rule sets them up.
      - The capture mode reads the shift mode's slack. With the Liberty copies that sign-off reads, this holds on release 1.1's layout: hold at the bound at FF reads -41.9 ps on 961 of 10,326 endpoints in both modes, and as extracted at SS both read hold +33.4 ps and setup +6,500.9 ps. The reason is that ``scan_en`` reaches only the ``SE`` pins of 4,630 scan flip-flops and 22 clock gates, constant in both modes, and the scan flip-flops' ``D`` and ``SI`` checks have an unconditional arc beside those that depend on ``SE``. With the kit's own Liberty it does not hold (row 20). The capture mode therefore adds no check to the shift mode, and the one timing difference between the two cycles, the ``scan_en`` transition, is timed in neither (row 22). No failing case beyond rows 20 and 22 was found.
      - none
      - The section Scan capture and run record 015 say that the two modes time the same checks with the sign-off's Liberty, and why.
-     - review runs; sign-off timing of both modes on release 1.2's layout, not run yet
+     - review runs; sign-off timing of both modes on the deferred ECO's layout, not run
    * - 22
      - ``scan_en`` switches twice in every pattern, low before the capture pulse and high before the next shift. It is a case-analysis constant in all three modes and has no port budget, so its 4,652 loads (the ``SE`` pins of 4,630 scan flip-flops and 22 clock gates, from ``scan_en_in_buffer``) are timed nowhere, and the specification does not say when the tester may change it. Timed as a tester input like the others (the capture constraints without its case analysis, 0 to 3 ns against the mean ``scan_clk`` arrival), release 1.1's layout misses hold at FF: -3.4 ps on 5 endpoints as extracted, the worst at ``u_flow_match.word_way0_4[7]`` behind ``u_read_gate``, and -38.7 ps on 46 at the bound. Setup passes (+6,036.7 ps). A fall of ``scan_en`` at the earliest time of the budget can therefore let the last shift edge load functional data into those registers.
      - serious
@@ -265,7 +265,7 @@ sessions set up as the rule sets them up.
      - The shift round holds only the shift constraints, in which functional paths have about 6.4 ns of setup slack, so its repairs cannot see func setup, and no round runs the capture mode. Checked the endpoints concerned on release 1.1's layout. The hold misses of the test modes at the bound that func does not share are tester input paths into ``u_ingress.data_1``, ``kind_1``, ``valid_1`` and ``delete_pending`` and, through ``m_axis_tready``, into ``u_egress.fifo_count`` and ``read_pointer``, plus ``scan_out[2]``. Their func setup at SS reads +128.8 to +358.0 ps as extracted, and none is an ``m_axis_tdata`` path. The capture mode reads these paths 3.4 to 3.5 ps lower than the shift round (row 20), which the round's 5 ps of margin covers. No failing case was found.
      - none
      - No change.
-     - sign-off ``setup_slack_ns`` goal (+12.8 ps) and ``make xtalk-coupling``, on release 1.2's layout, not run yet
+     - sign-off ``setup_slack_ns`` goal (+12.8 ps) and ``make xtalk-coupling``, on the deferred ECO's layout, not run
    * - 26
      - The ECO's late SPEF is doubled in place. ``%_bus_2.spef`` is written by ``coupling_spef.py`` and then doubled into itself by ``spef_double_coupling.sh``, and no make file sets ``.DELETE_ON_ERROR``. If the doubling fails after the grounding (a full disk, which the script also reports as a SPEF without coupling), the file stays with the block's own coupling at 1 and newer than its database, and the next ``make xtalk`` runs the round on it, which is the reading that run record 015 found wrong. The round cannot tell the two files apart.
      - minor
@@ -274,7 +274,7 @@ sessions set up as the rule sets them up.
    * - 27
      - What the bound leaves out. Grounding each coupling capacitance at 2 and 0 bounds delay only for an aggressor edge no faster than its victim's. The integration notes hold the bus edge to that, but nothing holds the block's own aggressors: on release 1.1's layout 13,431 data nets couple 1,074 fF to clock nets (found by their names, an estimate), whose ``BUFx12`` edges are sharper than most data edges, and a faster aggressor takes the delay beyond the factor of 2 on late paths and below 0 on early ones. Glitches are not analysed, on the quiet nets of the test mode in particular: ``rst_n``, ``test_mode`` and ``scan_en`` at their pins have 13.5 to 22% of their capacitance to bus wires, and ``u_flow_match.u_key_way0.chip_enable``, which test mode holds low so that shifting never writes the macro, has 11.3 of its 17.4 fF to neighbours. Timing windows are not used, which makes the bound pessimistic and is no failing case.
      - minor
-     - The chapter Views and the integration notes say that the block's own bound assumes aggressor edges no faster than their victims', give the coupling of data nets to clock nets as its main exception with its figure on release 1.2's layout, and list the glitch check of the test-mode nets and SRAM enables as not run.
+     - The chapter Views and the integration notes say that the block's own bound assumes aggressor edges no faster than their victims', give the coupling of data nets to clock nets as its main exception with its figure on the deferred ECO's layout, and list the glitch check of the test-mode nets and SRAM enables as not run.
      - not covered
    * - 28
      - Each statement of the section Scan capture was traced through ``fse_clock_mux``, ``fse_clock_gate`` (``test_enable`` is ``scan_en``), ``fse_reset_sync`` (``port_enable`` takes ``rst_n`` at the next pulse and ``core_reset`` follows at the one after), the four SRAM wrappers and their models, the registers that take a macro word (directly, or through ``vf_hit_5``, ``use_low_6`` and ``use_high_6``), and ``flow/scan_stitch.tcl``. Each holds. ``scan_out`` is the ``QN`` of each chain's last flip-flop ANDed with ``test_mode``, so it shows that flip-flop's inverse. The capture constraints set what the section states, and both case analyses have their reason. Two timed checks cannot act in a capture cycle: ``rst_n`` into ``u_reset_sync.sync_meta``, whose stages reach no register in test mode, and the SRAM inputs, whose chip enables are held off (489 of the 961 hold misses at FF at the bound). They cost nothing that the functional mode does not need already. The ``rst_n`` crossing entry of the capture mode gives a true reason. No failing case was found.
@@ -286,3 +286,55 @@ sessions set up as the rule sets them up.
      - none
      - No change beyond row 20.
      - review runs of ``scripts/xtalk_report.py``
+
+Release 1.2 review
+------------------
+
+The changes of release 1.2 (``eco/hash-rtl.patch``,
+``eco/hash-constraints.patch``, ``eco/hash-flow.patch`` and
+``eco/hash-bench.patch``, the coupling and scan enable checks, and the
+sections Hashes, Timing budget and Scan capture) were reviewed in the same
+way, against the requirements, the plan and the specification. The cases were
+worked on the patched copy's RTL and bench, on release 1.2's database after
+clock tree synthesis, and on small netlists. No routed database of release 1.2
+existed, so nothing here reads its slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 40 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - Flows that differ only in even bytes of the key share one row pair per value of ``h0``. An even byte ``b[2r]`` enters both indices as ``rotl(b[2r], r)``, so ``h1`` is ``h0`` XOR a constant over such a set, and any two even bytes reach 256 of the 65,536 row pairs, each of which holds two flows. Any two odd bytes reach 1,024 pairs (rank 10 of 16). With the source address in ``[127:96]`` and the source port in ``[63:48]``, as the service run lays out the key, and the destination address and port in ``[95:64]`` and ``[47:32]``, the last octet of each address and the low byte of each port are even bytes. Clients of one /24 talking to servers of one /24 on fixed ports, or clients of one /24 with source ports from one block of 256, are such sets. The service run on the patched RTL with its keys drawn that way (six seeds each) reached its first ``FULL`` at 123 to 187 flows (both last octets), 126 to 169 (last octet and port block) and 113 to 196 (both port low bytes) at 8 stash entries, and at 26 to 185 at 2 entries, against the goal of 200 and 316 to 368 with the run's own keys. The third octets of both addresses (two odd bytes) gave 214 to 286 at 8 entries and 148 to 198 at 2. Every rank that the section Hashes states holds, and the RTL, the model and the section agree on every single-bit key and on 2,000 random keys. A flow and its reverse (7 of 200,000 random flows share both rows), sequential ports and sequential addresses (493 to 520 flows) gave no failing case.
+     - serious
+     - Each byte of the key gets its own ratio between its two maps, for example ``h0`` the XOR over *k* of x^k times ``b[k]`` and ``h1`` the XOR over *k* of x^2k times ``b[k]`` in the same field. Every pair of bytes then reaches all 65,536 row pairs, and every word and byte keeps its ranks. In an idealised model of the table (two ways of 256 rows, six kicks, the stash) these indices hold 284 to 377 flows at 8 entries for the sets above, where the present ones hold 112 to 210 for the even-byte sets. Each copy of the index trees grows from 264 to about 770 two-input XORs, with up to 62 key bits a bit, which synthesis must confirm for stage 2. ``tests/hash_rank.tcl`` checks the rank of every pair of bytes, and the service run also draws one set from two even bytes.
+     - Fixed as proposed: the section Hashes and the RTL take byte *k* times x^k for way 0 and x^2k for way 1. ``tests/hash_rank.tcl`` checks all 120 byte pairs and rejects the first definition (variant ``word``, 56 pairs). The service procedure with the sets above (a measurement, not a bench run) then filled 312 to 366 flows at 8 stash entries and 251 to 352 at 2. The service run itself still varies 48 bits.
+   * - 31
+     - The constraints of both modes were checked on release 1.2's database after clock tree synthesis with release 1.2's ``fse_shift.sdc``, once with the kit's Liberty and once with the copies without the clock gates' condition, and with ``fse_capture.sdc`` and the kit's Liberty. ``scan_en`` reaches, through ``scan_en_in_buffer`` alone, exactly the 4,652 ``SE`` pins (4,630 scan flip-flops and 22 clock gates) and nothing else, and each of them has a setup and a hold path from ``scan_en``. The clock gates' ``SE`` pins are timed as clock gating checks from the Liberty's setup and hold arcs. The shift mode now times 14,978 endpoints with either Liberty, which are the capture mode's 10,326 (the same ``D`` and ``SI`` pins) and the ``SE`` pins, so the kit's condition no longer drops the gated registers (row 20). The check derate was measured on a small netlist of a flip-flop and ``fakeram_256x128``: an early check derate of 1.3 raised the hold check from 50 to 65 ps and left setup alone, and a late one of 1.2 raised setup from 50 to 60 ps. The four macros' views have only setup and hold arcs, all of 50 ps, so both derates tighten. No failing case was found. On that database one ``BUFx2`` still drives all 4,652 pins (setup -7,684 ps), because the ECO builds the tree, so slack on ``scan_en`` can only be read on the ECO's layout.
+     - none
+     - No change.
+     - ``make hash-check-scan-en`` and ``make hash-coupling`` on release 1.2's ECO layout, not run
+   * - 32
+     - The shift round of ``flow/eco.tcl`` and its rules in ``mk/flow_eco.mk`` were traced. The round reads the first round's database, and the late and early SPEFs are extracted from that database with the bus and grounded at 2 and 0, which is the bound that ``make coupling`` judges. OpenSTA keeps the two files apart: on a small netlist a ``-max`` SPEF of 200 fF and then a ``-min`` SPEF of 5 fF each stayed on their own side. ``scan_en`` keeps its tester budget through ``repair_design`` and the hold repair, ``test_mode`` is held again before the hold repair, and the shift SDC is now among the ECO's inputs. Because the shift mode with ``scan_en`` free times every register with the kit's Liberty (row 31), the round's sessions see the gated registers. No failing case was found. As in row 25, nothing reads func setup after the round's hold repair, and the bound gives that repair more endpoints than the extraction did.
+     - none
+     - No change. The round can log func setup at the bound before and after its hold repair, as the functional round does (row 24).
+     - ``make hash-coupling`` (func setup at SS at the bound) and sign-off on release 1.2's ECO layout, not run
+   * - 33
+     - The bench's model, ``key_at``, the protocol keys and the service run were checked. ``key_at`` solves the change (l, h) of word 0 from l ^ h and l ^ ``times_x(h)``, which has one solution because x + 1 is invertible in the field. K1, K2 and K4 have rows (0, 3) and K3 (0, 6), as in the section Testbench cases of the chapter Table updates, so in TU5 and TU6 K3 is still the occupant read and kicked (its other row, way 1 row 6, is free), and in TU7 three keys still share two rows and the chain is abandoned. The fill run still reaches its first ``FULL`` at exactly 520 keys, which also holds the RTL's indices to the model's. The sweep zeroes the RSS rows, as the model's clear after the reset between fill and service assumes. The service run fails on the key sets of row 30, so it can fail, but its own keys cannot show that row. No failing case was found beyond row 30.
+     - none
+     - No change beyond row 30.
+     - The patched copy's bench, all 12 runs at 8 stash entries, under Verilator as a review run: every run passes (workload 941.7 per 1000, fill then service with 333 flows at the first ``FULL``). ``make hash-service-bad`` was not run.
+   * - 34
+     - ``scripts/coupling_report.py`` fails a run that times no endpoint, but accepts any smaller count. Copies of ``tests/cases/coupling_runs`` whose four shift runs time 4,937 endpoints in place of 10,326 (row 20's half-timed shift mode) give ``COUPLING PASS``, and ``scripts/coupling_timing.tcl`` does not count unconstrained endpoints. The Liberty copies remove row 20's cause, so today's verdict is not wrong, but the guard that row 20 asked for is missing. ``scripts/check_scan_en.tcl`` looks for paths from ``scan_en`` towards the ``SE`` pins only, so a load that is not an ``SE`` pin would go unseen (none today, row 31). ``make coupling-bad`` passes its four cases. ``make check-scan-en`` and its failing case have not run, for lack of a routed database.
+     - minor
+     - ``coupling_timing.tcl`` writes the count of unconstrained endpoints from ``check_setup``, and the report fails on any, and on a shift run that times fewer endpoints than the func run of the same parasitics. ``check_scan_en.tcl`` fails when ``scan_en`` reaches a pin that is not an ``SE`` pin.
+     - ``make coupling-bad``, none of whose cases has a short endpoint count
+   * - 35
+     - The section Hashes matches the RTL and the model (row 30), and each rank it states holds. Its last sentence holds only for fields that start on a byte boundary (an 8-bit field at bit 4 reaches 128 rows of way 1), and the section says nothing of the row pair, which decides how many flows fit (row 30). The new paragraph of Scan capture matches ``fse_shift.sdc`` and ``check-scan-en``, and the check derate of Timing budget matches the constraints and OpenSTA's reading of them (row 31). The section Scan capture gives the capture mode its own constraints, and the plan lists capture as a mode from release 1.2, but ``signoff/fse_hash.toml`` times func and shift alone. With ``scan_en`` free the shift mode times every endpoint of the capture mode (row 31), so nothing is left untimed, but no document says so.
+     - minor
+     - The section Hashes says that fields are taken on byte boundaries and, once the indices change, that every two bytes reach every row pair. The section Scan capture says that release 1.2 times the capture cycle through the shift mode, or ``signoff/fse_hash.toml`` gains the capture mode.
+     - not covered

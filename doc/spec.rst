@@ -200,8 +200,8 @@ scan_clk  10 ns        every register in ``test_mode``, asynchronous to ``clk``
 ``fse_clock_mux`` at the root of the tree selects ``scan_clk`` when
 ``test_mode`` is high. ``test_mode`` is static, so the mux never switches a
 running clock. No transfer crosses between ``clk`` and ``scan_clk``, because
-the two never run in one mode: ``test_mode`` selects one of them at the root
-mux for every register. Register groups with a common enable (configuration,
+each mode clocks every register from one of the two, which ``test_mode``
+selects at the root mux. Register groups with a common enable (configuration,
 stash entries, FIFO entries, insert engine state) sit behind
 ``fse_clock_gate``, an integrated clock gate whose test enable is
 ``scan_en``. Every clock gate
@@ -295,12 +295,20 @@ scan inputs that ``scan_en`` leaves unselected, but the kit's scan
 flip-flops check setup and hold at the scan input whatever the scan enable,
 so these paths are timed as in the shift mode.
 
+``scan_en`` falls before each capture pulse and rises before the next shift,
+so the tester changes it within the budget of its other inputs, 0 to 3 ns
+after a ``scan_clk`` edge counted from the mean arrival at the registers.
+The shift mode times it so, with no case analysis, to the ``SE`` pin of
+every scan flip-flop and clock gate, at SS and FF, as extracted and with the
+top level's bus at the bound. A fall at the start of that window then loads
+no functional data on the last shift edge.
+
 Timing budget
 -------------
 
 The budget holds at SS, 0.63 V, 100 C, with 5% on-chip variation on cells and
-nets, 10% on the SRAMs (whose views are typical only), and 28 ps of setup
-uncertainty. The outside budgets of the ports count from the mean clock
+nets, 10% on the SRAMs (whose views are typical only) on their delays and on
+their setup and hold checks, and 28 ps of setup uncertainty. The outside budgets of the ports count from the mean clock
 arrival at the block's registers. Sign-off times them against that mean as a
 number. Flow sessions with both corners loaded count from the register
 nearest the mean instead, because an input delay can't differ by corner, and
