@@ -63,19 +63,141 @@
  
  # After routing, a chain's first flop missed hold by 24 ps more than this
  # session had estimated, so the heads' clock pins get more hold uncertainty
+--- a/flow/eco_common.tcl
++++ b/flow/eco_common.tcl
+@@ -13,9 +13,44 @@
+     [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+ }
+ 
++# the wires of every signal net on the given instances destroyed; returns
++# the count of nets
++proc eco_unroute {insts} {
++  set nets {}
++  foreach inst $insts {
++    foreach iterm [$inst getITerms] {
++      set net [$iterm getNet]
++      if {$net ne "NULL" && ![$net isSpecial]} {
++        dict set nets [$net getName] $net
++      }
++    }
++  }
++  dict for {name net} $nets {
++    set wire [$net getWire]
++    if {$wire ne "NULL"} {
++      odb::dbWire_destroy $wire
++    }
++  }
++  return [dict size $nets]
++}
++
++# an instance by its name as the router prints it, with or without the
++# escapes of its brackets
++proc eco_find_inst {name} {
++  set block [ord::get_db_block]
++  set inst [$block findInst $name]
++  if {$inst eq "NULL"} {
++    set inst [$block findInst [string map {\\ ""} $name]]
++  }
++  return $inst
++}
++
+ # Legalise, reroute and fill after the edits. Unchanged cells are locked, so
+ # legalisation moves only the new and resized ones, and only the nets of
+-# changed cells lose their wires.
++# changed cells lose their wires. A pin of an untouched cell beside the new
++# ones can lose every access point, which stops detailed routing (DRT-1231):
++# the nets of the instances in ECO_ACCESS_INSTS lose their wires too, and a
++# stop names its pin in the log, whose instance's nets are then routed again.
+ proc eco_route {before odb} {
+   set block [ord::get_db_block]
+   set locked {}
+@@ -32,26 +67,52 @@
+ 
+   set touched {}
+   foreach inst [$block getInsts] {
+-    if {[eco_unchanged $before $inst]} {
+-      continue
+-    }
+-    foreach iterm [$inst getITerms] {
+-      set net [$iterm getNet]
+-      if {$net ne "NULL" && ![$net isSpecial]} {
+-        dict set touched [$net getName] $net
+-      }
++    if {![eco_unchanged $before $inst]} {
++      dict set touched [$inst getName] $inst
+     }
+   }
+-  dict for {name net} $touched {
+-    set wire [$net getWire]
+-    if {$wire ne "NULL"} {
+-      odb::dbWire_destroy $wire
++  if {[info exists ::env(ECO_ACCESS_INSTS)]} {
++    foreach name [split [string trim $::env(ECO_ACCESS_INSTS)]] {
++      if {$name eq ""} {
++        continue
++      }
++      set inst [eco_find_inst $name]
++      if {$inst eq "NULL"} {
++        utl::error FLW 933 "instance $name of ECO_ACCESS_INSTS is not in the design"
++      }
++      dict set touched [$inst getName] $inst
+     }
+   }
+-  utl::info FLW 930 "[dict size $touched] nets rerouted after the ECO"
++  utl::info FLW 930 "[eco_unroute [dict values $touched]] nets rerouted after the ECO"
+   global_route -end_incremental
+ 
+-  detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $odb]]_drc.rpt -verbose 1 -or_seed 1
++  set drc $::env(REPORTS_DIR)/[file rootname [file tail $odb]]_drc.rpt
++  for {set attempt 1} {1} {incr attempt} {
++    if {![catch {detailed_route -output_drc $drc -verbose 1 -or_seed 1} message]} {
++      break
++    }
++    # the error returns only its id, so the pin is read from the log
++    set pin ""
++    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
++    if {$message eq "DRT-1231" && [file readable $log]} {
++      set channel [open $log]
++      foreach {all found} [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]] {
++        set pin $found
++      }
++      close $channel
++    }
++    if {$attempt > 3 || $pin eq ""} {
++      utl::error FLW 934 "detailed routing stopped: $message"
++    }
++    set name [regsub {/[^/]+$} $pin ""]
++    set inst [eco_find_inst $name]
++    if {$inst eq "NULL"} {
++      utl::error FLW 935 "detailed routing stopped at $pin, whose instance is not found"
++    }
++    utl::warn FLW 936 "routing again after DRT-1231 at $pin: [eco_unroute [list $inst]] nets of $name lose their wires"
++    global_route -start_incremental
++    global_route -end_incremental
++  }
+   filler_placement $::env(FILL_CELLS)
+   global_connect
+   check_placement -verbose
 --- a/mk/flow_eco.mk
 +++ b/mk/flow_eco.mk
-@@ -13,7 +13,7 @@
+@@ -13,7 +13,10 @@
  ECO_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
  # hold uncertainty added at the pins behind a split leaf, for the leaf wire
  ECO_LEAF_MARGIN ?= 25
 -ECO_INPUTS := flow/eco.tcl flow/eco_coupling.tcl flow/eco_common.tcl flow/final_rc.tcl mk/flow_eco.mk \
++# flops whose pins lost their access points beside the first round's cells
++# (DRT-1231); their nets are routed again with the round's
++ECO_ACCESS_INSTS ?= u_key_builder.key_2\[66\]$$$$_DFF_P_
 +ECO_INPUTS := flow/eco.tcl flow/eco_coupling.tcl flow/eco_common.tcl flow/final_rc.tcl mk/flow_eco.mk constraints/fse_shift.sdc \
    scripts/views_extract.tcl scripts/coupling_spef.py
  ECO_EXTRACT = FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash -threads 1 scripts/views_extract.tcl
  
-@@ -40,16 +40,18 @@
- 	  ECO_LEAF_MARGIN=$(ECO_LEAF_MARGIN)
+@@ -37,21 +40,23 @@
+ 	  ECO_INPUT_ODB=$< ECO_SPEF_LATE=$(ECO_RESULTS)/bus_2.spef ECO_SPEF_EARLY=$(ECO_RESULTS)/bus_0.spef \
+ 	  ECO_ODB=$@ ECO_SDC=$(CURDIR)/constraints/fse_func.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+ 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
+-	  ECO_LEAF_MARGIN=$(ECO_LEAF_MARGIN)
++	  ECO_LEAF_MARGIN=$(ECO_LEAF_MARGIN) ECO_ACCESS_INSTS='$(ECO_ACCESS_INSTS)'
  	test -f $@
  
 -# the first round's wires, extracted as for sign-off
@@ -96,5 +218,8 @@
 -	  ECO_INPUT_ODB=$< ECO_INPUT_SPEF=$(ECO_RESULTS)/7_1_coupling.spef \
 +	  ECO_INPUT_ODB=$< ECO_SPEF_LATE=$(ECO_RESULTS)/7_1_bus_2.spef ECO_SPEF_EARLY=$(ECO_RESULTS)/7_1_bus_0.spef \
  	  ECO_ODB=$@ ECO_SDC=$(CURDIR)/constraints/fse_shift.sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
- 	  ECO_HEAD_MARGIN=$(ECO_HEAD_MARGIN)
+-	  ECO_HEAD_MARGIN=$(ECO_HEAD_MARGIN)
++	  ECO_HEAD_MARGIN=$(ECO_HEAD_MARGIN) ECO_ACCESS_INSTS='$(ECO_ACCESS_INSTS)'
  	test -f $@
+ 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+ 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
