@@ -160,49 +160,86 @@ check-lef-committed:
 	@$(MAKE) --no-print-directory check-lef check-lef-bad \
 	  CHECK_LEF_FILE=$(VIEWS_COMMITTED)/fse.lef CHECK_LEF_WORK=$(VIEWS)/committed
 
-# Timing with the bus beside the block, each run at one corner for setup and
-# hold. Every run reads the integration SDC, so that plain and coupled
-# parasitics are timed against the same budgets.
-#   plain   the block alone
-#   bound   bus coupling 2 on late paths and 0 on early ones, clocks included
-#   x2, x0  one factor for the whole run, 2 for setup at SS and 0 for hold at FF
-#   all     every coupling capacitance scaled by read_spef, 2 late and 0 early
-#   default the hand-off SPEF, with the extraction's default coupling threshold
-COUPLING_RUNS := $(foreach mode,func shift,$(foreach run,ss_plain ss_bound ss_x2 ff_plain ff_bound ff_x0,$(COUPLING)/$(mode)_$(run).txt)) \
-  $(foreach run,ss_all ff_all ss_default ff_default,$(COUPLING)/func_$(run).txt)
+# Timing with the bus beside the block, in both modes at SS and FF, each run
+# one corner for setup and hold. Every run reads the mode's SDC from
+# COUPLING_SDC_DIR after the parasitics, as sign-off reads it, so that the
+# bound and the block alone are timed against the same budgets.
+#   bound  bus coupling 2 on late paths and 0 on early ones, clocks included
+#   plain  the block alone, printed beside the bound and not judged
+COUPLING_SDC_DIR ?= constraints
+COUPLING_MODES := func shift
+COUPLING_RUNS := $(foreach mode,$(COUPLING_MODES),$(foreach run,ss_bound ff_bound ss_plain ff_plain,$(COUPLING)/$(mode)_$(run).txt))
 COUPLING_SCRIPTS := scripts/coupling_timing.tcl scripts/views_annotation.tcl
+
+# The kit's clock gates give their rising clock arc the condition ENA or SE,
+# so OpenSTA passes no rising edge through a gate whose SE is held at 1, and
+# the shift mode would time no register behind a clock gate. The runs read
+# copies of the kit's sequential libraries without that condition. Libraries
+# from elsewhere, such as copies already made, are read as they are.
+COUPLING_LIB_DIR = $(VIEWS)/lib
+coupling-libs = $(foreach lib,$(VIEWS_LIBS_$(1)),\
+  $(if $(and $(filter $(VIEWS_NLDM)/%,$(lib)),$(findstring _SEQ_,$(notdir $(lib)))),$(COUPLING_LIB_DIR)/$(notdir $(lib)),$(lib)))
+coupling-lib-copies = $(filter $(COUPLING_LIB_DIR)/%,$(call coupling-libs,$(1)))
+
+$(COUPLING_LIB_DIR)/%.lib: $(VIEWS_NLDM)/%.lib
+	@mkdir -p $(@D)
+	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new
+	@! cmp -s $< $@.new || { echo "coupling libs: $(<F) has no clock gate condition to drop"; rm $@.new; exit 1; }
+	@mv $@.new $@
+
+.PHONY: coupling-bad
 
 coupling-runs: $(COUPLING_RUNS)
 
 # mode, corner, database, early and late SPEF, early and late read_spef factor
 coupling-run = @echo "coupling: $(1) at $(2), $(notdir $(4)) early, $(notdir $(5)) late$(if $(6), with read_spef's factors $(6) and $(7))"; \
-  VIEWS_LIBS='$(VIEWS_LIBS_$(2))' VIEWS_DB=$(3) VIEWS_SDC=constraints/fse_$(1).sdc VIEWS_SPEF_MIN=$(4) VIEWS_SPEF_MAX=$(5) \
+  VIEWS_LIBS='$(call coupling-libs,$(2))' VIEWS_DB=$(3) VIEWS_SDC=$(COUPLING_SDC_DIR)/fse_$(1).sdc VIEWS_SPEF_MIN=$(4) VIEWS_SPEF_MAX=$(5) \
   VIEWS_FACTOR_MIN=$(6) VIEWS_FACTOR_MAX=$(7) VIEWS_REPORT=$@ $(VIEWS_OPENROAD) scripts/coupling_timing.tcl > $(@:.txt=.log) 2>&1 || \
   { tail -5 $(@:.txt=.log); exit 1; }
 
-$(COUPLING)/%_ss_plain.txt: constraints/fse_%.sdc $(COUPLING)/plain.spef $(COUPLING_SCRIPTS)
-	$(call coupling-run,$*,ss,$(VIEWS_DB),$(COUPLING)/plain.spef,$(COUPLING)/plain.spef)
-$(COUPLING)/%_ff_plain.txt: constraints/fse_%.sdc $(COUPLING)/plain.spef $(COUPLING_SCRIPTS)
-	$(call coupling-run,$*,ff,$(VIEWS_DB),$(COUPLING)/plain.spef,$(COUPLING)/plain.spef)
-$(COUPLING)/%_ss_bound.txt: constraints/fse_%.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
+$(COUPLING)/%_ss_bound.txt: $(COUPLING_SDC_DIR)/fse_%.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS) $(call coupling-lib-copies,ss)
 	$(call coupling-run,$*,ss,$(VIEWS_DB),$(COUPLING)/bus_0.spef,$(COUPLING)/bus_2.spef)
-$(COUPLING)/%_ff_bound.txt: constraints/fse_%.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
+$(COUPLING)/%_ff_bound.txt: $(COUPLING_SDC_DIR)/fse_%.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS) $(call coupling-lib-copies,ff)
 	$(call coupling-run,$*,ff,$(VIEWS_DB),$(COUPLING)/bus_0.spef,$(COUPLING)/bus_2.spef)
-$(COUPLING)/%_ss_x2.txt: constraints/fse_%.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
-	$(call coupling-run,$*,ss,$(VIEWS_DB),$(COUPLING)/bus_2.spef,$(COUPLING)/bus_2.spef)
-$(COUPLING)/%_ff_x0.txt: constraints/fse_%.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
-	$(call coupling-run,$*,ff,$(VIEWS_DB),$(COUPLING)/bus_0.spef,$(COUPLING)/bus_0.spef)
-
-$(COUPLING)/func_%_default.txt: constraints/fse_func.sdc $(VIEWS)/fse.spef $(COUPLING_SCRIPTS)
-	$(call coupling-run,func,$*,$(VIEWS_DB),$(VIEWS)/fse.spef,$(VIEWS)/fse.spef)
-
-# The bus nets stay in the database so that the SPEF's names resolve, but
-# their own sections are dropped, because OpenSTA refuses a net without
-# connections.
-$(COUPLING)/func_%_all.txt: constraints/fse_func.sdc $(COUPLING_SPEFS) $(COUPLING_SCRIPTS)
-	$(call coupling-run,func,$*,$(COUPLING)/bus.odb,$(COUPLING)/bus_keep.spef,$(COUPLING)/bus_keep.spef,0,2)
+$(COUPLING)/%_ss_plain.txt: $(COUPLING_SDC_DIR)/fse_%.sdc $(COUPLING)/plain.spef $(COUPLING_SCRIPTS) $(call coupling-lib-copies,ss)
+	$(call coupling-run,$*,ss,$(VIEWS_DB),$(COUPLING)/plain.spef,$(COUPLING)/plain.spef)
+$(COUPLING)/%_ff_plain.txt: $(COUPLING_SDC_DIR)/fse_%.sdc $(COUPLING)/plain.spef $(COUPLING_SCRIPTS) $(call coupling-lib-copies,ff)
+	$(call coupling-run,$*,ff,$(VIEWS_DB),$(COUPLING)/plain.spef,$(COUPLING)/plain.spef)
 
 coupling:
 	@$(MAKE) --no-print-directory -j$(VIEWS_JOBS) coupling-runs
 	python3 scripts/coupling_report.py $(COUPLING) $(VIEWS)/source.txt > $(COUPLING)/report.txt; \
 	  status=$$?; cat $(COUPLING)/report.txt; exit $$status
+
+# The report on copies of hand-made runs that pass: as they are, with a
+# judged run missing, with one whose hold fails at FF, and with one cut off
+# inside its last line.
+COUPLING_CASES := tests/cases/coupling_runs
+COUPLING_BAD = $(COUPLING)/bad
+
+coupling-bad:
+	@rm -rf $(COUPLING_BAD)
+	@for case in good missing negative cut; do \
+	  mkdir -p $(COUPLING_BAD)/$$case && cp $(COUPLING_CASES)/* $(COUPLING_BAD)/$$case/ || exit 1; \
+	done
+	@rm $(COUPLING_BAD)/missing/shift_ss_bound.txt
+	@cp tests/cases/coupling_negative.txt $(COUPLING_BAD)/negative/shift_ff_bound.txt
+	@head -c -40 $(COUPLING_CASES)/func_ss_bound.txt > $(COUPLING_BAD)/cut/func_ss_bound.txt
+	@for case in good missing negative cut; do \
+	  python3 scripts/coupling_report.py $(COUPLING_BAD)/$$case $(COUPLING_BAD)/$$case/source.txt \
+	    > $(COUPLING_BAD)/$$case/report.txt 2> $(COUPLING_BAD)/$$case/report.err; \
+	  echo $$? > $(COUPLING_BAD)/$$case/status; \
+	done
+	@[ $$(cat $(COUPLING_BAD)/good/status) -eq 0 ] && grep -qx 'COUPLING PASS' $(COUPLING_BAD)/good/report.txt || \
+	  { echo "FAIL bad case: the report did not pass the hand-made runs"; cat $(COUPLING_BAD)/good/report.err; exit 1; }
+	@[ $$(cat $(COUPLING_BAD)/missing/status) -eq 2 ] && grep -q 'shift_ss_bound.txt is missing' $(COUPLING_BAD)/missing/report.err || \
+	  { echo "FAIL bad case: the report did not stop on a missing run"; exit 1; }
+	@[ $$(cat $(COUPLING_BAD)/negative/status) -eq 1 ] && grep -qx 'COUPLING FAIL' $(COUPLING_BAD)/negative/report.txt && \
+	  grep -Eq '^shift +hold +FF +-[0-9]+\.[0-9] +-[0-9]+\.[0-9] +[0-9]+ +[1-9][0-9]* +FAIL$$' $(COUPLING_BAD)/negative/report.txt && \
+	  grep -Eq '^ +-[0-9]+\.[0-9] +(-?[0-9]+\.[0-9]|met) +[^ ]+$$' $(COUPLING_BAD)/negative/report.txt || \
+	  { echo "FAIL bad case: the report did not fail and name the endpoints of a negative hold slack"; exit 1; }
+	@[ $$(cat $(COUPLING_BAD)/cut/status) -eq 2 ] && grep -q 'func_ss_bound.txt' $(COUPLING_BAD)/cut/report.err || \
+	  { echo "FAIL bad case: the report did not stop on a run cut off inside a line"; exit 1; }
+	@echo "PASS bad case: the report passed the hand-made runs, stopped on a missing run ($$(cat $(COUPLING_BAD)/missing/report.err))," \
+	  "failed a negative hold slack ($$(grep '^failing endpoints:' $(COUPLING_BAD)/negative/report.txt))" \
+	  "and stopped on a cut run ($$(cat $(COUPLING_BAD)/cut/report.err))"

@@ -1,108 +1,145 @@
 #!/usr/bin/env python3
-"""Table of the timing runs with and without the top level's bus wires.
+"""Verdict of the timing runs with the top level's bus beside the block.
 
 usage: coupling_report.py COUPLING_DIR SOURCE_FILE
-Exits 1 when setup at SS or hold at FF fails with the bus coupling, 2 on a
-missing or unreadable run.
+Judges setup and hold of the bound runs in both modes at SS and FF. Exits 1
+on any negative slack, and 2 on a missing or unreadable run or one that times
+no endpoint.
 """
 
+import math
 import re
 import sys
 from pathlib import Path
 
-RESULT = re.compile(r"(setup|hold) wns (-?[0-9.]+) tns (-?[0-9.]+) failing ([0-9]+)$")
+CONSTRAINTS = re.compile(r"constraints (\S+)$")
+RESULT = re.compile(r"(setup|hold) wns (-?[0-9.]+) tns (-?[0-9.]+) endpoints ([0-9]+) failing ([0-9]+)$")
 ENDPOINT = re.compile(r"\s+(-?[0-9.]+)\s+(\S+)$")
 SPEF_LINE = re.compile(r"coupling spef: .*")
-ONE_FACTOR = {("ss", "setup"): "x2", ("ff", "hold"): "x0"}
+MODES = ("func", "shift")
+CORNERS = ("ss", "ff")
+CHECKS = ("setup", "hold")
 
 
+def fail(message):
+    sys.exit(f"coupling report: {message}")
+
+
+# The runs print slacks to 0.1 ps, so a slack just below zero reads -0.0 and
+# is kept as negative by its sign.
+def negative(slack):
+    return math.copysign(1.0, slack) < 0
+
+
+# check: (WNS, TNS, failing count, {failing endpoint: slack}, timed endpoints)
 def read_run(path):
     if not path.is_file():
-        sys.exit(f"coupling report: {path} is missing")
+        fail(f"{path} is missing")
+    text = path.read_text()
+    if not text:
+        fail(f"{path} is empty")
+    if not text.endswith("\n"):
+        fail(f"{path} ends inside a line")
+    lines = text.splitlines()
+    constraints = CONSTRAINTS.match(lines[0]) if lines else None
+    if not constraints:
+        fail(f"{path} does not name its constraints")
     checks = {}
     check = None
-    for line in path.read_text().splitlines():
+    for line in lines[1:]:
         result = RESULT.match(line)
         if result:
             check = result.group(1)
-            checks[check] = (float(result.group(2)), float(result.group(3)), int(result.group(4)), {})
+            checks[check] = (float(result.group(2)), float(result.group(3)), int(result.group(5)), {},
+                             int(result.group(4)))
             continue
         endpoint = ENDPOINT.match(line)
         if not endpoint or check is None:
-            sys.exit(f"coupling report: {path}: unread line '{line}'")
+            fail(f"{path}: unread line '{line}'")
         checks[check][3][endpoint.group(2)] = float(endpoint.group(1))
-    for check in ("setup", "hold"):
+    for check in CHECKS:
         if check not in checks:
-            sys.exit(f"coupling report: {path} has no {check} result")
-        if len(checks[check][3]) != checks[check][2]:
-            sys.exit(f"coupling report: {path} lists {len(checks[check][3])} {check} endpoints of {checks[check][2]}")
+            fail(f"{path} has no {check} result")
+        wns, _, count, failing, timed = checks[check]
+        if len(failing) != count:
+            fail(f"{path} lists {len(failing)} {check} endpoints of {count}")
+        if timed == 0:
+            fail(f"{path} times no {check} endpoint")
+        if negative(wns) != bool(count):
+            fail(f"{path} gives {check} WNS {wns:.1f} with {count} failing endpoints")
+    checks["constraints"] = constraints.group(1)
     return checks
+
+
+def table(title, runs, run, judged):
+    print(title)
+    print(f"{'mode':6} {'check':6} {'corner':6} {'WNS':>9} {'TNS':>11} {'endpoints':>10} {'failing':>8}"
+          + ("  verdict" if judged else ""))
+    for mode in MODES:
+        for corner in CORNERS:
+            for check in CHECKS:
+                wns, tns, count, _, timed = runs[(mode, corner, run)][check]
+                verdict = ("  FAIL" if count else "  pass") if judged else ""
+                print(f"{mode:6} {check:6} {corner.upper():6} {wns:9.1f} {tns:11.1f} {timed:10d} {count:8d}{verdict}")
+    print()
 
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit(__doc__)
+        fail(__doc__)
     folder = Path(sys.argv[1])
-    source = Path(sys.argv[2]).read_text().split()
-    spef = [line for line in (folder / "spef.log").read_text().splitlines() if SPEF_LINE.match(line)]
+    source_path = Path(sys.argv[2])
+    if not source_path.is_file() or len(source_path.read_text().split()) != 2:
+        fail(f"{source_path} does not name a database")
+    spef_log = folder / "spef.log"
+    spef = [line for line in spef_log.read_text().splitlines() if SPEF_LINE.match(line)] \
+        if spef_log.is_file() else []
     if len(spef) != 1:
-        sys.exit(f"coupling report: {folder / 'spef.log'} has no summary")
+        fail(f"{spef_log} has no summary")
+    runs = {(mode, corner, run): read_run(folder / f"{mode}_{corner}_{run}.txt")
+            for mode in MODES for corner in CORNERS for run in ("bound", "plain")}
 
-    print(f"database: {source[0]}")
+    print(f"database: {source_path.read_text().split()[0]}")
+    for mode in MODES:
+        files = sorted({runs[(mode, corner, run)]["constraints"] for corner in CORNERS for run in ("bound", "plain")})
+        print(f"{mode} constraints: {', '.join(files)}")
     print(spef[0])
-    print("plain: the block alone, every coupling capacitance kept as extracted")
+    print("bound: bus coupling 2 on late paths and 0 on early ones, clock branches included")
+    print("alone: the block without the bus, every coupling capacitance kept as extracted")
     print("slacks in ps")
     print()
 
-    print("bus coupling 2 for setup at SS and 0 for hold at FF, over the whole run:")
-    print(f"{'mode':6} {'check':6} {'corner':6} {'plain WNS':>10} {'TNS':>8} {'bus WNS':>10} {'TNS':>8} "
-          f"{'change':>7} {'failing':>8}")
+    table("judged, the bound:", runs, "bound", True)
+    table("not judged, the block alone:", runs, "plain", False)
+
     failures = []
-    for mode in ("func", "shift"):
-        for (corner, check), factor in ONE_FACTOR.items():
-            plain = read_run(folder / f"{mode}_{corner}_plain.txt")[check]
-            bus = read_run(folder / f"{mode}_{corner}_{factor}.txt")[check]
-            print(f"{mode:6} {check:6} {corner.upper():6} {plain[0]:10.1f} {plain[1]:8.1f} {bus[0]:10.1f} {bus[1]:8.1f} "
-                  f"{bus[0] - plain[0]:7.1f} {bus[2]:8d}")
-            if bus[2]:
-                failures.append((f"{mode} {check} at {corner.upper()}, factor {factor[1]}", plain[3], bus[3]))
-    print()
-
-    print("bound, bus coupling 2 on late paths and 0 on early ones, clock branches included:")
-    print(f"{'mode':6} {'check':6} {'corner':6} {'plain WNS':>10} {'TNS':>8} {'bound WNS':>10} {'TNS':>8} "
-          f"{'change':>7} {'failing':>8}")
-    bound_failures = []
-    for mode in ("func", "shift"):
-        for corner in ("ss", "ff"):
-            plain = read_run(folder / f"{mode}_{corner}_plain.txt")
-            bound = read_run(folder / f"{mode}_{corner}_bound.txt")
-            for check in ("setup", "hold"):
-                print(f"{mode:6} {check:6} {corner.upper():6} {plain[check][0]:10.1f} {plain[check][1]:8.1f} "
-                      f"{bound[check][0]:10.1f} {bound[check][1]:8.1f} "
-                      f"{bound[check][0] - plain[check][0]:7.1f} {bound[check][2]:8d}")
-                if bound[check][2]:
-                    bound_failures.append((f"{mode} {check} at {corner.upper()}, bound", plain[check][3], bound[check][3]))
-    print()
-
-    for run, title in (("default", "the block alone, extracted at the default coupling threshold (hand-off SPEF):"),
-                       ("all", "every coupling capacitance scaled by read_spef, 2 on late paths and 0 on early ones:")):
-        print(title)
-        for corner in ("ss", "ff"):
-            result = read_run(folder / f"func_{corner}_{run}.txt")
-            for check in ("setup", "hold"):
-                print(f"  func {check} at {corner.upper()}: WNS {result[check][0]:.1f} TNS {result[check][1]:.1f}, "
-                      f"{result[check][2]} failing endpoints")
-        print()
-
-    for title, plain, failing in failures + bound_failures:
-        print(f"failing, {title}: slack with the bus, without (ps), endpoint")
+    for mode in MODES:
+        for corner in CORNERS:
+            for check in CHECKS:
+                failing = runs[(mode, corner, "bound")][check][3]
+                if failing:
+                    failures.append((mode, corner, check, failing, runs[(mode, corner, "plain")][check][3]))
+    for mode, corner, check, failing, alone in failures:
+        print(f"failing, {mode} {check} at {corner.upper()}: slack at the bound, alone (ps), endpoint")
         for endpoint, slack in sorted(failing.items(), key=lambda item: item[1]):
-            before = f"{plain[endpoint]:.1f}" if endpoint in plain else "met"
+            before = f"{alone[endpoint]:.1f}" if endpoint in alone else "met"
             print(f"  {slack:8.1f} {before:>8}  {endpoint}")
         print()
+
+    count = sum(len(failing) for _, _, _, failing, _ in failures)
+    judged = len(MODES) * len(CORNERS) * len(CHECKS)
+    print(f"failing endpoints: {count} in {len(failures)} of {judged} checks")
     print("COUPLING FAIL" if failures else "COUPLING PASS")
     return 1 if failures else 0
 
 
+# A run that can't be read exits 2. read_run raises the message alone, so that
+# xtalk_report.py can read the runs through it.
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except SystemExit as error:
+        if isinstance(error.code, str):
+            sys.stderr.write(error.code + "\n")
+            sys.exit(2)
+        raise

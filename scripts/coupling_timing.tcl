@@ -38,15 +38,22 @@ source [file join [file dirname [info script]] views_annotation.tcl]
 views_unannotated_loads
 
 set report [open $::env(VIEWS_REPORT) w]
+puts $report "constraints [file normalize $::env(VIEWS_SDC)]"
 foreach {check side} {setup max hold min} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-  set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0 -sort_by_slack]
-  puts $report [format "%s wns %.1f tns %.1f failing %d" $check $worst $total [llength $ends]]
+  set ends [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack]
+  set failing {}
   foreach end $ends {
+    if {[get_property $end slack] < 0} {
+      lappend failing $end
+    }
+  }
+  puts $report [format "%s wns %.1f tns %.1f endpoints %d failing %d" $check $worst $total [llength $ends] [llength $failing]]
+  foreach end $failing {
     puts $report [format "  %8.1f  %s" [get_property $end slack] [get_full_name [get_property $end endpoint]]]
   }
-  puts [format "coupling timing: %s wns %.1f ps tns %.1f ps, %d failing endpoints" $check $worst $total [llength $ends]]
+  puts [format "coupling timing: %s wns %.1f ps tns %.1f ps, %d of %d endpoints failing" \
+    $check $worst $total [llength $failing] [llength $ends]]
 }
 close $report
