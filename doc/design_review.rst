@@ -240,7 +240,7 @@ sessions set up as the rule sets them up.
      - The shift mode is half timed outside sign-off. The rule, ``make coupling`` and the ECO's rounds read the kit's own Liberty, whose rising clock arc of ``ICGx2_ASAP7_75t_L`` carries ``when : "(ENA) + (!ENA * SE)"``. With ``scan_en`` held at 1 that condition is true, so OpenSTA disables the unconditional rising arc and every ``fse_clock_gate`` passes only the falling edge. Every register behind the 22 clock gates then has no active clock in the shift mode. On release 1.1's layout the shift runs time 4,937 endpoints where the capture runs time 10,326 (1,905 of 4,630 ``SI`` pins), and ``check_setup`` lists 2,789 unconstrained endpoints (2,658 ``SI`` pins, the 128 ``D`` pins of ``u_rss.row_data_6`` and ``scan_out[2]`` to ``[4]``). The gated registers also drop out of the mean clock arrival, so the 23 tester input paths compared read 3.4 to 3.5 ps more slack than in the capture mode. The report's shift rows read -11.9 ps on 4 endpoints at SS and -25.9 ps on 209 at FF, where the same runs with the Liberty copies that sign-off reads (that condition removed) read -28.1 ps on 72 and -41.9 ps on 961, exactly the capture rows. ``xtalk_report.py`` passes a run that timed half the block. Its verdict on release 1.1's layout stands only because the capture runs time the same checks.
      - serious
      - The rule, ``make coupling`` and the ECO sessions read Liberty copies without the clock gates' condition, made at build time as the SRAM copies are. The report fails a run with an unconstrained endpoint, or with fewer timed endpoints than its nominal run. The shift figures of run record 015 and the comment in ``mk/flow_eco_xtalk.mk`` are corrected.
-     - Rule: ``make xtalk-coupling`` and its failing case now read copies of the sequential libraries without the condition (``mk/xtalk_coupling.mk``); on release 1.1's layout the shift rows then equal the capture rows (-28.1 ps on 72 at SS, -41.9 ps on 961 at FF). The ECO's rounds hold the scan flops' ``SE`` pins instead of ``scan_en`` in the shift mode, as release 1.0's shift round does. Not done: release 1.0's and 1.1's ``make coupling`` keep the kit's Liberty (their rules stay as released, and the shift mode's bus-only readings there leave the gated registers out), and the report does not yet compare the timed endpoint count with the nominal run's.
+     - Rule: ``make xtalk-coupling`` and its failing case now read copies of the sequential libraries without the condition (``mk/xtalk_coupling.mk``); on release 1.1's layout the shift rows then equal the capture rows (-28.1 ps on 72 at SS, -41.9 ps on 961 at FF). The ECO's rounds hold the scan flops' ``SE`` pins instead of ``scan_en`` in the shift mode, as release 1.0's shift round does. ``make coupling`` (every release) now reads the same copies, and judges the bound of both modes at SS and FF; on release 1.0's final layout its shift runs time 10,320 endpoints. The report does not compare the timed endpoint count with another run's (row 34).
    * - 21
      - The capture mode reads the shift mode's slack. With the Liberty copies that sign-off reads, this holds on release 1.1's layout: hold at the bound at FF reads -41.9 ps on 961 of 10,326 endpoints in both modes, and as extracted at SS both read hold +33.4 ps and setup +6,500.9 ps. The reason is that ``scan_en`` reaches only the ``SE`` pins of 4,630 scan flip-flops and 22 clock gates, constant in both modes, and the scan flip-flops' ``D`` and ``SI`` checks have an unconditional arc beside those that depend on ``SE``. With the kit's own Liberty it does not hold (row 20). The capture mode therefore adds no check to the shift mode, and the one timing difference between the two cycles, the ``scan_en`` transition, is timed in neither (row 22). No failing case beyond rows 20 and 22 was found.
      - none
@@ -250,7 +250,7 @@ sessions set up as the rule sets them up.
      - ``scan_en`` switches twice in every pattern, low before the capture pulse and high before the next shift. It is a case-analysis constant in all three modes and has no port budget, so its 4,652 loads (the ``SE`` pins of 4,630 scan flip-flops and 22 clock gates, from ``scan_en_in_buffer``) are timed nowhere, and the specification does not say when the tester may change it. Timed as a tester input like the others (the capture constraints without its case analysis, 0 to 3 ns against the mean ``scan_clk`` arrival), release 1.1's layout misses hold at FF: -3.4 ps on 5 endpoints as extracted, the worst at ``u_flow_match.word_way0_4[7]`` behind ``u_read_gate``, and -38.7 ps on 46 at the bound. Setup passes (+6,036.7 ps). A fall of ``scan_en`` at the earliest time of the budget can therefore let the last shift edge load functional data into those registers.
      - serious
      - The section Scan capture gives ``scan_en`` a tester budget, the shift mode's 0 to 3 ns or a later window that the tester keeps. An own timing run times ``scan_en`` to every ``SE`` pin at SS and FF, as extracted and at the bound, with the capture constraints less the case analysis of ``scan_en``. The shift and capture constraints keep their case analysis.
-     - not covered
+     - Release 1.2: its shift mode times ``scan_en`` with the budget (0 to 3 ns) and no case analysis, its shift round repairs hold on it at the bound, and ``make check-scan-en`` times it to every ``SE`` pin at SS and FF, as extracted and at the bound. Releases 1.0 and 1.1 stay as released.
    * - 23
      - Reconvergence credit on setup at the bound. A setup check launches and captures on edges one cycle apart, so the bus and the block's own neighbours can switch against the launch edge and with the capture edge. OpenSTA credits back the whole difference between the late and early arrival at the branch point, so the 2 and 0 on the shared clock path drop out of every setup check. On the twelve worst func setup endpoints at SS of release 1.1's layout the credit is 54.2 to 77.8 ps at the bound and 13.4 to 41.8 ps as extracted (``u_flow_match.queue_5[1]``: 77.8 and 27.5 ps), so 12.4 to 50.3 ps more, mostly coupling on the shared clock path, is taken off the miss (estimate, the worst path can differ between the two runs). Run record 015 notes that the credit covers the root clock net ``_24123_``, which has 60.5% of its capacitance to bus wires. For hold, launch and capture share one edge, and the credit is right.
      - serious

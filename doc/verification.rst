@@ -44,7 +44,8 @@ Run (``+test=``)        Content
                         below, 84 ``INSERT`` descriptors of a present key into the entry in
                         hand (see Insert of a present key), and a ``DELETE`` at 14 points of
                         a six-kick move
-``fill``                both ways filled to 512 keys, first ``FULL`` at exactly 520
+``fill``                both ways filled to 512 keys, first ``FULL`` at exactly 520; in
+                        release 1.2 followed by the service run (see Flows of one service)
 ``counters``            hits on one rule in consecutive cycles, ``READ_COUNTER`` right after a
                         hit, rules 0, 127, 128 and 255
 ``writes``              ``WRITE`` of each table during traffic
@@ -469,3 +470,32 @@ netlists in ``tests/cases/equiv_reference``: the reference must take the
 unchanged register's cone from the first and the changed one's from the
 second, line for line as ``expected.txt`` gives, and a first netlist
 without the unchanged register must be refused.
+
+Flows of one service
+--------------------
+
+Release 1.2's bench adds the service run, which the fill run starts after
+its own check, a reset and the sweep (``+test=fill +then=service``), since
+the sign-off allows twelve runs. ``m_axis_tready`` is held high. Every key
+equals one random base key but for the source address ``[127:96]`` and the
+source port ``[63:48]``, which are random: the flows of many clients to one
+service. The run inserts one key, then sends ``LOOKUP`` descriptors of the
+keys already present until ``s_axis_tready`` has stayed high for 40 cycles
+(600 cycles at most), so that the engine has placed the key, and so on until
+an ``INSERT`` answers ``FULL``. It fails when fewer than 200 flows are then
+present, and gives their count as the sign-off figure
+``bench_service_flows`` (a goal of release 1.2's configuration).
+
+``make hash-service`` builds the bench on copies of the RTL with 8 and 2
+stash entries and runs the service run alone with seeds 1 to 6; every run
+must pass. ``make hash-service-bad`` does the same with release 1.1's
+``fse_pkg`` and reference model, whose flow indices reach 8 rows of way 1
+for these keys, and every run must fail on the count alone.
+
+``tests/hash_rank.tcl`` builds both index matrices from the section Hashes
+and checks rank 8 for each and 16 together on the whole key, on every
+aligned 16-bit word and on every pair of bytes, and rank 8 of each way on
+every byte (179 ranks). ``make hash-rank-bad`` must see it reject release
+1.1's matrices, the first definition of release 1.2 (each word's bytes
+rotated, which fails 56 byte pairs), two equal ways and a repeated row.
+
