@@ -121,9 +121,9 @@ if [ "$(cat $steps/hash.result)" = pass ]; then
    step hash-lef-committed make hash-check-lef-committed
    step hash-coupling make hash-coupling hash-coupling-bad
    step hash-scan-en make hash-check-scan-en hash-check-scan-en-bad) &
+  (step hash-signoff signoff run signoff/fse_hash.toml -j 6 ${SIGNOFF_ARGS:-}) &
   (step hash-tb-bad make hash-rank hash-rank-bad hash-service hash-service-bad
-   step hash-floorplan make hash-check-floorplan
-   step hash-signoff signoff run signoff/fse_hash.toml -j 6 ${SIGNOFF_ARGS:-}) &
+   step hash-floorplan make hash-check-floorplan) &
 else
   for name in $hash_steps; do
     unrun $name "make hash did not reach GDS"
