@@ -326,7 +326,12 @@ chain are in the table of figures.
 
 A shift runs with ``test_mode`` and ``scan_en`` high and ``scan_clk`` at
 100 MHz. ``scan_in`` changes after the falling edge of ``scan_clk``, and
-``scan_out`` is read before the rising edge. Shift data reaches
+``scan_out`` is read before the rising edge. ``scan_en`` falls before each
+capture pulse and rises before the next shift, within the budget of the
+tester's other inputs, 0 to 3 ns after a ``scan_clk`` edge. Release 1.2's
+shift mode times it so to every ``SE`` pin; releases 1.0 and 1.1 hold it
+constant in every mode, so on them the tester must change it well clear of
+the ``scan_clk`` edges. Shift data reaches
 ``scan_out[n]`` after as many ``scan_clk`` edges as chain n has flops. The
 chip enables of the SRAMs are held off while ``test_mode`` is high, so
 shifting never writes an array.
@@ -435,10 +440,11 @@ Not analysed, and estimates
 * The IR analysis leaves out the bumps, the package and the top level's
   grid. It covers R0 at the stated phase and within 96 nm of it in x, and
   not an offset in y. Current density is not judged.
-* Capture cycles (``test_mode`` high, ``scan_en`` low) are in neither mode
-  of releases 1.0 and 1.1; release 1.2 times them in the mode ``capture``.
-  ``scan_en`` itself is a constant in every mode and is timed in none
-  (design review row 22).
+* Capture cycles (``test_mode`` high, ``scan_en`` low) have no mode of their
+  own. The shift mode times the same register paths, because the kit's scan
+  flip-flops check D and SI whatever SE is. ``scan_en`` is a constant in
+  every mode of releases 1.0 and 1.1, and a tester input of release 1.2's
+  shift mode.
 
 Open items
 ----------
@@ -495,25 +501,21 @@ to ``build/clear/ir/report.txt``.
 Release 1.2
 -----------
 
-Release 1.2 changes no function. It is to hold the block's own crosstalk
-to a bound and to time the scan capture cycle, as an ECO on release 1.1's
-final database (``make xtalk``). It is not finished: its timing round stops
-in detailed routing (run record 016), so there are no release 1.2 views,
-arcs or figures for the top level yet. Until then, the top level uses
-release 1.1's views.
+Release 1.2 is a new layout of the same block: new flow indices (chapter
+Interface, Hashes), ``scan_en`` timed in the shift mode, and the SRAM checks
+derated by 10%. Its ports, pins, outline, macro places, power grid and
+reserved tracks are release 1.0's, as the floorplan and its check hold
+them; its cells, clock tree and routing are new. Its views are in
+``views/1.2`` (``make hash-views``, ``make hash-views-commit``), built from
+``build/hash/build/flow/results/asap7/fse/eco/6_final.*``, and its IR report
+is ``make hash-ir-report``. Its constraints are those of the patched copy,
+``build/hash/src/constraints``: the functional mode is release 1.1's with
+the SRAM check derate, and the shift mode times ``scan_en`` with the
+tester's budget (section Scan).
 
-What the top level can use now is the capture mode's constraints, for its
-test integration: ``constraints/fse_capture.sdc`` times a capture cycle
-with ``scan_clk`` at 10 ns (uncertainty 28 ps setup, 8 ps hold),
-``test_mode`` 1 and ``scan_en`` 0 by case analysis, and every port against
-the tester from 0 to 3 ns, counted from the mean arrival of ``scan_clk`` at
-the registers. It has no exception. A capture cycle leaves the SRAM arrays
-out, since the test mode holds their chip enables off (chapter
-Specification, Scan capture). The block's constraints time the same
-register paths in the shift and capture modes, because the kit's scan flops
-check D and SI whatever SE is. ``scan_en`` itself is timed in no mode
-(design review row 22): the tester must change it well clear of the
-``scan_clk`` edges.
+Release 1.2's final layout is not built yet (its run stopped before the end
+of the timing ECO), so there are no release 1.2 views, arcs or figures for
+the top level, and the top level uses release 1.1's views until then.
 
 Hand-off files
 --------------

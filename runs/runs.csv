@@ -18,3 +18,5 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 015-xtalk-plan,3847fa4,analysis of 014's layout at the crosstalk bound,-230.4 (bound),-66028.6 (bound),-41.9 (bound FF),n/a,n/a,n/a,32474
 016-xtalk-clock,014ee78,clock stage stopped in detailed routing (DRT-1231),n/a,n/a,n/a,0,8776 (iteration 2),n/a,32474
 016-xtalk-round,ab515e1 + changes in 7a8ab21 (third run),round repaired; detailed routing stopped (DRT-1231),-159.9 (bound) / +15.35 (nominal) before routing,-10479.4 (bound),+5.0 (bound) / +13.87 (nominal) before routing,0,533 (iteration 2),n/a,33604
+018-hash-first,036acf3,detailed routing stopped (first definition of the indices),n/a,n/a,n/a,0,n/a,n/a,33476
+018-hash,deadffc + c07ab89,timing ECO shift round routing (not finished),+0.35 (base 6_final) / +5.04 (bound; before routing),0.00,+10.12 (bound; before routing),0,9370 (shift round; retry iteration 1),n/a,36633

@@ -9,15 +9,16 @@ key, a two-way VF table on MAC and VLAN, Toeplitz RSS with a 128-queue
 indirection table for each of 32 VFs, and per-rule packet and byte counters.
 Configuration travels in-band on the same AXI4-Stream input.
 
-Two releases are kept and built, and a third is under way. Release 1.0 is
-the block as first signed off. Release 1.1 adds a clear to `READ_COUNTER`
-(descriptor bit 9 zeroes the counter that it reads, in the same pass), taken
-into release 1.0's routed database as a functional ECO. Release 1.2, with
-no change of function, is to hold the block's own crosstalk to a bound and
-time the scan capture cycle, as an ECO on release 1.1's database. Release
-1.0's RTL, bench, constraints and flow scripts stay as they were; release
-1.1's RTL and bench are the patches in `eco/`, which make applies to a copy,
-and release 1.2 uses the same copy.
+Three releases are kept and built. Release 1.0 is the block as first
+signed off. Release 1.1 adds a clear to `READ_COUNTER` (descriptor bit 9
+zeroes the counter that it reads, in the same pass), taken into release
+1.0's routed database as a functional ECO. Release 1.2 mends the
+flow-index hashes, which left the flows of one service a single way, and
+restores three timing checks (`scan_en`, the SRAM checks, the coupling
+check's verdict), as a new run of the whole flow. Release 1.0's RTL, bench,
+constraints and flow scripts stay as they were; release 1.1's RTL and bench
+are the patches `eco/clear-*.patch`, and release 1.2's are those and
+`eco/hash-*.patch`, which make applies to copies.
 
 The specification is in `doc/` (reStructuredText): `spec.rst` (the design,
 pipeline, clocking, reset and budgets), `interface.rst` (ports, formats,
@@ -38,14 +39,16 @@ and the hand-off to the top level in `doc/integration.rst`.
 Releases 1.0 and 1.1 are signed off. Release 1.0 in run 012 (commit c542c0b),
 release 1.1 in run 014 (commit ff2fa84, release bars from 46f004f): each
 reads `SIGNOFF PASS`, passes `signoff run --release`, and passes every own
-check on its layout. `signoff/pending` is empty.
+check on its layout. `signoff/pending` is empty. The coupling check was
+restored since (section Release 1.2); on release 1.0's layout, rebuilt in
+this session from 60dbbfb, the restored check passes, and it has not run on
+release 1.1's.
 
-Release 1.2 (crosstalk bound and scan capture, section Release 1.2) is not
-signed off and has no final layout: its ECO stops in detailed routing (run
-016), so neither its sign-off nor its own checks have run on a release 1.2
-layout. Its release run, `make signoff` from an empty build folder, was
-started at the beginning of the session (run 017) and holds releases 1.0
-and 1.1 only.
+Release 1.2 (new flow indices, `scan_en` timed, SRAM checks derated, the
+coupling check's verdict restored; section Release 1.2) is not signed off
+and has no final layout in the repository: its run (run 018) was in the
+timing ECO's shift round when this README was written. Its function
+sign-off, bench checks and CI steps pass.
 
 ### Release 1.0
 
@@ -90,9 +93,15 @@ cases and both mutant draws; the committed abstract; the outline fixed at
 the freeze (22,605 um2) with the cell ceiling at 58,000.
 
 Open, and judged by no check:
-- every coupling capacitance of the block scaled by `read_spef` as well as
-  the bus's (2 on late and 0 on early paths, every neighbour switching
-  against its victim) reads -20.0 ps setup at SS and -25.0 ps hold at FF (run 012); the bound with the bus alone passes;
+- every coupling capacitance of the block at the bound as well as the bus's
+  (2 on late and 0 on early paths) reads -227.4 ps setup at SS and -41.5 ps
+  hold at FF (`doc/views.rst`, Crosstalk bound; run 012's -20.0 and -25.0 ps
+  had the block's own coupling at 1, since `read_spef` keeps its factor as
+  a bool); the bound with the bus alone passes;
+- `scan_en` is held constant in every mode and timed in none, and the SRAM
+  checks are the views' 50 ps without the 10% that the specification puts
+  on the SRAMs (both mended in release 1.2, whose constraints release 1.0
+  does not take);
 - crosstalk beyond the bound (a bus edge faster than its victim's, glitches)
   is not analysed, and no timing of the top level has been run;
 - the SRAM views are typical only (10% derate at SS and FF), and their
@@ -133,7 +142,7 @@ Figures from run 012 (commit c542c0b, `runs/012-release.rst`).
 | clock | skew and slew | skew 59 ps, latency 414 ps, clock-pin slew 46.2 ps at TT (limit 60) | sign-off clocks |
 | pins | headers west, decisions east, test and clocks south | held | `make check-floorplan` |
 | reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF | `make check-lef`, `make check-lef-committed` |
-| reserved-track coupling | setup and hold met with the bus | met: func setup +9.4 ps with the bus at 2 and +4.8 ps at the bound (SS); func hold +12.0 ps at FF, +10.3 ps at the bound; shift hold at the bound +35.4 ps (SS), +10.7 ps (FF) | `make coupling` |
+| reserved-track coupling | setup and hold met with the bus at the bound (2 late, 0 early) | met, as the restored check judges it (this session, on release 1.0's layout rebuilt from 60dbbfb): func setup +4.8 ps (SS), +221.0 ps (FF); func hold +33.1 ps (SS), +10.3 ps (FF); shift hold +31.2 ps (SS), +9.6 ps (FF), 10,320 endpoints | `make coupling` |
 | scan | eight balanced chains | 578 to 579 flops each, flushed | `make check-scan` |
 
 ## Release 1.1
@@ -187,8 +196,9 @@ on it (24 of 24), and `rtl` still proves all 4,732 registers against the
 patched RTL itself.
 
 Not done:
-- no single `make signoff` has rebuilt both releases from an empty build
-  folder, which takes about seven hours in one piece. Run
+- no single `make signoff` has rebuilt the releases from an empty build
+  folder, which would take about seven hours for releases 1.0 and 1.1
+  alone. Run
   014 rebuilt release 1.1 whole and reused release 1.0's stages, which run
   012 built from an empty folder from the same inputs;
 - the readings beyond the bound and the top level's timing stay as for
@@ -217,84 +227,114 @@ Figures from run 014 (commit ff2fa84, `runs/014-clear-equiv.rst`); every figure 
 | DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | sign-off |
 | clock | skew and slew | skew 59 ps, latency 414 ps, clock-pin slew 46.2 ps at TT (limit 60) | sign-off clocks |
 | reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF; 0 block shapes on them in the routed layout | `make clear-check-lef`, `clear-check-lef-committed`, `clear-check-floorplan` |
-| reserved-track coupling | setup and hold met with the bus | met: func setup +8.0 ps with the bus at 2 and +5.5 ps at the bound (SS); func hold +12.1 ps at FF, +10.9 ps at the bound; shift hold at the bound +35.4 ps (SS), +11.0 ps (FF) | `make clear-coupling` |
+| reserved-track coupling | setup and hold met with the bus at the bound (2 late, 0 early) | run 014, with the check as it was then: func setup +5.5 ps at the bound (SS); func hold +10.9 ps at the bound (FF); shift hold at the bound +35.4 ps (SS), +11.0 ps (FF), the registers behind the clock gates left out. The restored check has not run on release 1.1's layout | `make clear-coupling` |
 | scan | eight balanced chains | 578 to 579 flops each (4,630), flushed | `make clear-check-scan` |
 
 ## Release 1.2
 
-Release 1.2 holds the block's own crosstalk to a bound and times the scan
-capture cycle, with no change of function, as an ECO on release 1.1's final
-database (flow variant `xtalk`, `make xtalk`). The bound counts every
-coupling capacitance of the block, and the coupling to a wire on every
-reserved M7 track, twice on late paths and not at all on early ones, in the
-modes `func`, `shift` and `capture` at SS and FF. `make xtalk-coupling`
-(`scripts/xtalk_report.py`) judges it on the final layout and fails on any
-negative slack; `make xtalk-coupling-bad` sees it fail on release 1.1's
-layout. OpenSTA keeps the coupling factor of `read_spef` as a bool, so the
-late side reads a copy of the extraction with every coupling capacitance
-doubled; the readings of releases 1.0 and 1.1 reported before as "every
-coupling capacitance scaled" had the block's own coupling at 1, and their
-true readings are in `doc/views.rst`, Crosstalk bound. The capture mode is
-`constraints/fse_capture.sdc` (`doc/spec.rst`, Scan capture). The sign-off
-configuration is `signoff/fse_xtalk.toml` (`fse-xtalk`), with the same
-locked limits, the three modes, a `[frozen]` table from release 1.1's final
-database, `equiv` against release 1.1's equivalence reference, and its own
-goals; its views are to be committed under `views/1.2/`. The design review's
-rows 20 to 29 cover the capture constraints and the bound's method.
+Release 1.2 mends the flow-index hashes and restores three timing checks
+that were weaker than the specification. It is a new run of the whole flow
+with release 1.0's settings, on release 1.1's RTL with the patches
+`eco/hash-*.patch`, which `make hash-src` applies to a copy of the tree
+(`build/hash/src`); `make hash` runs the flow and the timing ECO inside the
+copy, with its own build folder (`build/hash/build`).
 
-Run 016 (`runs/016-xtalk-eco.rst`) ran the ECO's stages in the build of
-run 014 on 12 threads: the clock stage from commit 014ee78, and three runs
-of the functional round from ab515e1 with changes that 7a8ab21 committed.
-Its plan, expected figures and goals were written first
-(`runs/015-xtalk-plan.rst`). The first stage planned,
-routing the 652 clock nets again under a rule that keeps the next track
-free beside each clock wire, did not finish: detailed routing left 8,776
-violations after two hours and stopped on a scan enable pin without an
-access point (DRT-1231), so no database came of it, and the clock nets'
-coupling is not yet removed at its cause. The functional round then ran on
-release 1.1's database: three passes of SLVT swaps on the paths that miss
-setup at the bound (2,408 cells, in place), hold repair at the bound (1,130
-delay cells), and setup and hold repair as extracted (15 resizes), routed
-with the nets of a flop whose scan enable pin had lost its access point in
-the clock stage. The repairs read, before routing (both corners in one
-session, new wires estimated): hold at the bound +5.0 ps, setup at the bound
--159.9 ps on 132 endpoints (-121.5 ps on 38 after the SLVT passes, which
-the hold repair worsened), setup as extracted +15.35 ps and hold +13.87 ps.
-Detailed routing then stopped on the scan enable pin of another flop
-(DRT-1231) in its third iteration. The round now routes both flops' nets
-with its own and reads a stopped pin from the log to route again; that has
-not run yet. `flow/xtalk_eco.tcl` writes the repaired database before
-routing (`6_1_fill_repaired.odb`).
+- Flow indices (`doc/interface.rst`, Hashes): byte k of the key times x^k
+  for way 0 and x^2k for way 1 in GF(2^8). Release 1.1's way-1 index took
+  the parity of each 16-bit word, so the flows of many clients to one
+  service (random source address and port) reached 8 of way 1's 256 rows,
+  and the first `FULL` came at 59 to 112 flows. Any two bytes of the key now
+  reach every pair of rows. The bench's service run (after the fill run)
+  fails below 200 flows; `make hash-service` runs it at 8 and 2 stash
+  entries, and `make hash-service-bad` sees it fail with release 1.1's
+  matrices. `tests/hash_rank.tcl` checks the ranks of every word, byte and
+  pair of bytes, and rejects release 1.1's matrices and the first
+  definition of this release, which coupled the two ways for keys that
+  differ in even bytes only (design review row 30).
+- `scan_en` (`doc/spec.rst`, Scan capture; `doc/integration.rst`, Scan):
+  the shift mode times it as a tester input with the budget of the other
+  inputs, 0 to 3 ns against `scan_clk`, to the `SE` pin of every scan
+  flip-flop and clock gate; the false path that the shift round of releases
+  1.0 and 1.1 set is gone, and the shift round repairs hold on it with the
+  bus at the bound. `make check-scan-en` (`scripts/check_scan_en.tcl`)
+  times it at SS and FF, as extracted and at the bound, and fails on an
+  unreached `SE` pin or a negative slack; its failing case is release 1.0's
+  shift constraints.
+- SRAM checks: both modes derate the macros' setup and hold checks by 10%
+  (55 ps), as their delays are derated (`doc/spec.rst`, Timing budget).
+- The coupling check (`make coupling`, `doc/views.rst`): it judges the
+  bound, the bus coupling at 2 on late paths and 0 on early ones with the
+  clock branches included, in both modes at SS and FF, setup and hold, and
+  fails on any negative slack or any missing run; its runs read copies of
+  the kit's sequential Liberty without the clock gate's condition, so the
+  shift mode times the registers behind the 22 clock gates. `make
+  coupling-bad` sees the report fail. These rules serve all three releases.
 
-The readings of the bound on releases 1.0 and 1.1, and its method, are in
-`doc/views.rst` (Crosstalk bound):
+Its sign-off configuration is `signoff/fse_hash.toml` (`fse-hash`), with the
+same locked limits, the modes `func` and `shift` from the copy's
+constraints, equivalence against its own synthesis, the patched bench,
+coverage and mutants, a goal of at least 200 flows in the service run, and
+`[[rebuilt]]` for `views/1.2/`. Its views are committed under `views/1.2/`
+by `make hash-views-commit`, and its checks are release 1.0's rules made
+inside the copy (`mk/hash.mk`). The design review's rows 30 to 35 cover the
+release. The run is recorded in `runs/018-hash-run.rst`.
 
-| Check at the bound | Release 1.0 | Release 1.1 | Release 1.2 |
-|---|---|---|---|
-| func setup at SS | -227.4 ps (1,002 endpoints) | -230.4 ps (964) | no layout; -159.9 ps on 132 before routing |
-| func hold at SS and FF | -27.5 ps (64), -41.5 ps (981) | -28.1 ps (68), -41.9 ps (940) | no layout; +5.0 ps before routing |
-| shift and capture hold at SS and FF | -27.5 ps (68), -41.5 ps (993) | -28.1 ps (72), -41.9 ps (961) | no layout |
+Run 018 (`runs/018-hash-run.rst`) is the new run, in this session's build
+folder on 12 threads. Its flow reached GDS before the timing ECO (setup
++0.35 ps in the flow's own report, 0 routing violations, 36,633 cells), and
+its functional round at the bound routed clean (setup +5.04 ps and hold
++10.05 ps at the bound before routing, 160 hold buffers, 22 clock leaves
+split). Its shift round built the `scan_en` and `test_mode` trees (90
+buffers) and repaired hold with `scan_en` free and the bus at the bound (68
+buffers, +10.12 ps before routing); its detailed routing was still running
+when this README was written, after one stop on a pin without access point
+that the round's retry handled. So release 1.2 has no final layout in the
+repository: its sign-off, its own checks on the layout, its views
+(`views/1.2`), IR report and layout picture have not run, and it is not
+signed off. What did run on release 1.2:
 
-Figures of releases 1.0 and 1.1 are `make xtalk-coupling` on run 014's
-layouts, from commit 0b2d5bb; release 1.2's are the round's own log, run
-016.
+- `signoff run signoff/fse_hash.toml --only lock,design,bench,coverage,mutants`:
+  5 of 5 passed (throughput 941.7 per 1000, latency 9 cycles, 343 flows of
+  one service at the first `FULL`, line, branch and mutant coverage 100%);
+- `make hash-rank hash-rank-bad hash-service hash-service-bad` (in CI):
+  the service run passes with 331 to 381 flows at 8 stash entries and 289 to
+  353 at 2, and fails with release 1.1's matrices (59 to 112);
+- `make hash-ci-flow hash-ci-early hash-ci-floorplan` (in CI) on the
+  placed database of a CI build;
+- `make coupling` and `make check-scan-en` on the routed database before
+  the timing ECO, which fail there as expected (one buffer drives all 4,652
+  `SE` pins until the shift round builds the tree), and their failing
+  cases.
 
 Not done for release 1.2:
-- its final layout: the next run of `make xtalk` starts from release 1.1's
-  database again (about 45 minutes of repairs, then routing);
-- setup at SS at the bound: three attempts recorded (clock stage, setup
-  repair trial, SLVT swaps), none closes it; the next round should run setup
-  repair at the bound after the SLVT passes and before the hold repair;
-- removing the clock nets' coupling at its cause: the spacing rule on every
-  clock wire did not route (22,431 violations after the first iteration,
-  DRT-1231 in the third); a rule on M4 to M7 only is the next attempt;
-- its sign-off, every own check on its layout, its views (`views/1.2`), its
-  IR report, power and the integration notes' arcs;
-- `scan_en` is timed in no mode (design review row 22), and the setup
-  reading at the bound takes more reconvergence credit than it should
-  (row 23);
-- the release run of all three releases (run 017 holds releases 1.0 and
-  1.1 only).
+- the end of the shift round, the final report and GDS, and on that layout
+  the sign-off, views, abstract checks, coupling and `scan_en` checks, IR
+  report, scan flush, four-state, SLVT and floorplan checks, the bench on
+  the final netlist, and the power and integration figures;
+- the release run of all three releases from an empty build folder, which
+  now runs release 1.2's flow beside release 1.0's; this session rebuilt
+  release 1.0 to its timing ECO from 60dbbfb (the restored coupling check
+  passes on it) but not release 1.1;
+- the capture cycle has no mode of its own (the shift mode times the same
+  register paths and the `SE` pins); the design review's rows 23, 34 and
+  35 stay open.
+
+## Deferred: crosstalk bound and capture mode
+
+The block's own crosstalk at a bound (every coupling capacitance of the
+block and the bus grounded at 2 on late paths and 0 on early ones) and a
+capture mode of its own were begun as an ECO on release 1.1's database and
+are deferred; they are not a release. Their files stay in the tree, outside
+`make signoff` and CI: `mk/flow_eco_xtalk.mk`, `mk/xtalk.mk`,
+`mk/xtalk_coupling.mk`, `flow/xtalk_*.tcl`, `scripts/xtalk_*`,
+`scripts/spef_double_coupling.sh`, `signoff/fse_xtalk.toml` and
+`constraints/fse_capture.sdc`. They run as committed at 60dbbfb (run
+records 015 to 017); since then only their comments, the folders of their
+views and pictures (`views/xtalk`, `doc/*-xtalk.png`) and the capture
+mode's SRAM check derate have changed. What they found stands in
+`doc/views.rst` (Crosstalk bound): on releases 1.0 and 1.1 the bound reads
+-227.4 and -230.4 ps of setup at SS and -41.5 and -41.9 ps of hold at FF.
+Their ECO did not reach a routed database (run 016).
 
 ## Layout
 
@@ -304,12 +344,12 @@ Not done for release 1.2:
 | `models/` | behavioural models of the four SRAM and register-file macros |
 | `tb/` | self-checking testbench and reference model |
 | `model/` | Murphi models of the table-update protocol (`make model`) |
-| `constraints/` | SDC by mode (`func`, `shift`; from release 1.2 `capture`) |
+| `constraints/` | SDC by mode (`func`, `shift`; `capture` of the deferred work); release 1.2's are patched in its copy |
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `views/` | committed hand-off views (LEF abstract, Liberty at SS, TT and FF), written by `make views-commit`; release 1.1's in `views/1.1/`, by `make clear-views-commit` |
-| `eco/` | release 1.1's RTL and bench patches, applied to a copy by `make clear-src` |
+| `views/` | committed hand-off views (LEF abstract, Liberty at SS, TT and FF), written by `make views-commit`; release 1.1's in `views/1.1/` and release 1.2's in `views/1.2/`, by `make clear-views-commit` and `make hash-views-commit` |
+| `eco/` | release 1.1's RTL and bench patches (`clear-*`), applied to a copy by `make clear-src`, and release 1.2's RTL, constraints, flow and bench patches (`hash-*`), applied after them to a copy of the tree by `make hash-src` |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -326,25 +366,27 @@ The CI runs this from a clean checkout:
     make ci
 
 It runs `signoff run signoff/fse.toml --only lock,design,bench,coverage,mutants`, the
-testbench hash and churn checks with their failing cases, the failing case
-of the bench's `scan_out` check (`make tb-scan-out-bad`), the flow through
-global placement with its own checks and their failing case (`make ci-flow
-ci-flow-bad`), the early sign-off on the placed database (`make ci-early`),
-and the floorplan check (`make check-floorplan`). For release 1.1 it
-builds the patched copy and runs `signoff run signoff/fse_clear.toml --only
-lock,design,bench,coverage,mutants` on it, with the failing cases of the
-clear trials (`make clear-tb-bad`) and the equivalence reference script's
-cases (`make clear-equiv-reference-cases`). For release 1.2 it runs
-`signoff run signoff/fse_xtalk.toml --only lock,design,bench,coverage,mutants`
-on the same copy. On ab515e1, from a clean clone with an empty HOME, it
-passed 8 of 8 steps, and so it did on 7a8ab21; the commits after it change
-only the README, the chapters and the run records.
+testbench hash and churn checks with their failing cases and the failing
+case of the bench's `scan_out` check (`make tb-scan-out-bad`). For release
+1.1 it builds the patched copy and runs `signoff run signoff/fse_clear.toml
+--only lock,design,bench,coverage,mutants` on it, with the failing cases of
+the clear trials (`make clear-tb-bad`) and the equivalence reference
+script's cases (`make clear-equiv-reference-cases`). For release 1.2 it
+builds its copy, runs the rank test and the service run with their failing
+cases (`make hash-rank hash-rank-bad hash-service hash-service-bad`) and
+`signoff run signoff/fse_hash.toml --only lock,design,bench,coverage,mutants`,
+and then, in the copy, the flow through global placement with its own
+checks and their failing case (`make hash-ci-flow`), the early sign-off on
+the placed database (`make hash-ci-early`) and the floorplan check (`make
+hash-ci-floorplan`). CI_PLACEHOLDER
 
 ## Sign-off
 
     make signoff
 
-runs every stage to GDS and the timing ECO (`make final eco`): a
+runs release 1.2's flow in its copy (`make hash-src hash`) from the start,
+beside release 1.0's, since neither reads the other's stages. Release 1.0's
+flow runs every stage to GDS and the timing ECO (`make final eco`): a
 functional-mode round against the routed database extracted with the top
 level's bus, which first splits any clock leaf whose register clock pins
 exceed the clock slew limit at the slow corner, then a shift-mode round,
@@ -354,7 +396,7 @@ the views next, and then the rest side by side, each check with its
 failing case:
 
 - the views, the abstract checks on the built and the committed LEF, and
-  the coupling analysis,
+  the coupling check,
 - the IR report,
 - the scan flush, the four-state reset check and the SLVT check,
 - the testbench on the final netlist (its runs three at a time),
@@ -372,19 +414,20 @@ floorplan check on the routed database, `signoff run signoff/fse_clear.toml`
 and the equivalence reference script's cases (`make
 clear-equiv-reference-cases`).
 
-Once release 1.1's lines have ended, `make xtalk` builds release 1.2 (the
-functional round at the crosstalk bound on release 1.1's database), and its
-lines follow with the `xtalk-` targets of `mk/xtalk.mk` and
-`mk/xtalk_coupling.mk`: views, abstract checks, the bus-only coupling and
-the crosstalk bound (`make xtalk-coupling xtalk-coupling-bad`); IR report;
+Once release 1.1's lines and release 1.2's flow have ended, release 1.2's
+lines follow with the `hash-` targets of `mk/hash.mk`, `mk/hash_tb.mk` and
+`mk/hash_src.mk`, which make release 1.0's rules inside the copy: views,
+abstract checks, the coupling check and the `scan_en` check; IR report;
 scan flush, four-state and SLVT checks; the patched bench on release 1.2's
-final netlist; the floorplan check and `signoff run signoff/fse_xtalk.toml`.
-These lines have not run yet, since `make xtalk` has not finished.
+final netlist; the rank test and the service run at both stash sizes with
+their failing cases, the floorplan check on the floorplan, placed and routed
+databases, and `signoff run signoff/fse_hash.toml`.
 
-The committed views in `views/` and `views/1.1/` must equal those just
-built, so after a change to a layout they are renewed with `make views
-views-commit` or `make clear-views clear-views-commit` and committed before
-the sign-off. Every step runs, and the count of failed
-steps ends it. A flow stage restarts only when the content of its inputs
-or the thread count changes. The flow runs on 12 threads (`FLOW_THREADS`),
-a pinned count because detailed routing may differ with it.
+The committed views in `views/`, `views/1.1/` and `views/1.2/` must equal
+those just built, so after a change to a layout they are renewed with `make
+views views-commit`, `make clear-views clear-views-commit` or `make
+hash-views hash-views-commit` and committed before the sign-off. Every step
+runs, and the count of failed steps ends it. A flow stage restarts only
+when the content of its inputs or the thread count changes. The flow runs
+on 12 threads (`FLOW_THREADS`), a pinned count because detailed routing may
+differ with it.
