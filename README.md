@@ -258,8 +258,8 @@ copy, with its own build folder (`build/hash/build`).
   1.0 and 1.1 set is gone, and the shift round repairs hold on it with the
   bus at the bound. `make check-scan-en` (`scripts/check_scan_en.tcl`)
   times it at SS and FF, as extracted and at the bound, and fails on an
-  unreached `SE` pin or a negative slack; its failing case is release 1.0's
-  shift constraints.
+  unreached `SE` pin or a negative slack; its failing case holds `scan_en`
+  by case analysis, as release 1.0's shift constraints do.
 - SRAM checks: both modes derate the macros' setup and hold checks by 10%
   (55 ps), as their delays are derated (`doc/spec.rst`, Timing budget).
 - The coupling check (`make coupling`, `doc/views.rst`): it judges the
@@ -277,7 +277,7 @@ coverage and mutants, a goal of at least 200 flows in the service run, and
 `[[rebuilt]]` for `views/1.2/`. Its views are committed under `views/1.2/`
 by `make hash-views-commit`, and its checks are release 1.0's rules made
 inside the copy (`mk/hash.mk`). The design review's rows 30 to 35 cover the
-release. The run is recorded in `runs/018-hash-run.rst`.
+release.
 
 Run 018 (`runs/018-hash-run.rst`) is the new run, in this session's build
 folder on 12 threads. Its flow reached GDS before the timing ECO (setup
@@ -355,9 +355,9 @@ Their ECO did not reach a routed database (run 016).
 ## Tools
 
 The flow needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7
-platform, Yosys with slang, Verilator, Icarus Verilog, KLayout, Python 3, the
-machine's `signoff` command (the project's sign-off), and rumur from Debian
-for `make model`.
+platform, Yosys with slang, Verilator, Icarus Verilog, KLayout, Python 3,
+`patch` and `rsync` (the patched copies), the machine's `signoff` command
+(the project's sign-off), and rumur from Debian for `make model`.
 
 ## Test
 
