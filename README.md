@@ -378,7 +378,9 @@ cases (`make hash-rank hash-rank-bad hash-service hash-service-bad`) and
 and then, in the copy, the flow through global placement with its own
 checks and their failing case (`make hash-ci-flow`), the early sign-off on
 the placed database (`make hash-ci-early`) and the floorplan check (`make
-hash-ci-floorplan`). CI_PLACEHOLDER
+hash-ci-floorplan`). From a clean clone with an empty HOME it passed 8 of 8
+steps on c07ab89 and on f764ff4; the commits after f764ff4 change only the
+README, the chapters and the run records.
 
 ## Sign-off
 
