@@ -332,7 +332,7 @@ existed, so nothing here reads its slack.
      - ``scripts/coupling_report.py`` fails a run that times no endpoint, but accepts any smaller count. Copies of ``tests/cases/coupling_runs`` whose four shift runs time 4,937 endpoints in place of 10,326 (row 20's half-timed shift mode) give ``COUPLING PASS``, and ``scripts/coupling_timing.tcl`` does not count unconstrained endpoints. The Liberty copies remove row 20's cause, so today's verdict is not wrong, but the guard that row 20 asked for is missing. ``scripts/check_scan_en.tcl`` looks for paths from ``scan_en`` towards the ``SE`` pins only, so a load that is not an ``SE`` pin would go unseen (none today, row 31). ``make coupling-bad`` passes its four cases. ``make check-scan-en`` and its failing case have not run, for lack of a routed database.
      - minor
      - ``coupling_timing.tcl`` writes the count of unconstrained endpoints from ``check_setup``, and the report fails on any, and on a shift run that times fewer endpoints than the func run of the same parasitics. ``check_scan_en.tcl`` fails when ``scan_en`` reaches a pin that is not an ``SE`` pin.
-     - ``make coupling-bad``, none of whose cases has a short endpoint count
+     - ``make coupling-bad`` (a run without its count, a shift run with unconstrained endpoints, the reset endpoint unbounded, shift runs timing 4,937 endpoints against 10,326) and ``make check-scan-en-bad`` (an extra flip-flop on the ``scan_en`` tree fails the fan-out walk). On release 1.0's final layout the report passes with the reset synchroniser's first stage as the one unconstrained ``func`` endpoint, and ``scan_en`` reaches 4,649 ``SE`` pins and nothing else.
    * - 35
      - The section Hashes matches the RTL and the model (row 30), and each rank it states holds. Its last sentence holds only for fields that start on a byte boundary (an 8-bit field at bit 4 reaches 128 rows of way 1), and the section says nothing of the row pair, which decides how many flows fit (row 30). The new paragraph of Scan capture matches ``fse_shift.sdc`` and ``check-scan-en``, and the check derate of Timing budget matches the constraints and OpenSTA's reading of them (row 31). The section Scan capture gives the capture mode its own constraints, and the plan lists capture as a mode from release 1.2, but ``signoff/fse_hash.toml`` times func and shift alone. With ``scan_en`` free the shift mode times every endpoint of the capture mode (row 31), so nothing is left untimed, but no document says so.
      - minor

@@ -212,20 +212,29 @@ coupling:
 	  status=$$?; cat $(COUPLING)/report.txt; exit $$status
 
 # The report on copies of hand-made runs that pass: as they are, with a
-# judged run missing, with one whose hold fails at FF, and with one cut off
-# inside its last line.
+# judged run missing, with one whose hold fails at FF, with one cut off inside
+# its last line, with one without its count of unconstrained endpoints, with
+# three unconstrained endpoints in one shift run, with the listed reset
+# endpoint left unbounded in one func run, and with the four shift runs timing
+# 4,937 endpoints where the func runs time 10,326, as the shift mode did when
+# the clock gates passed no rising edge.
 COUPLING_CASES := tests/cases/coupling_runs
 COUPLING_BAD = $(COUPLING)/bad
+COUPLING_BAD_CASES := good missing negative cut uncounted unconstrained unbounded short
 
 coupling-bad:
 	@rm -rf $(COUPLING_BAD)
-	@for case in good missing negative cut; do \
+	@for case in $(COUPLING_BAD_CASES); do \
 	  mkdir -p $(COUPLING_BAD)/$$case && cp $(COUPLING_CASES)/* $(COUPLING_BAD)/$$case/ || exit 1; \
 	done
 	@rm $(COUPLING_BAD)/missing/shift_ss_bound.txt
 	@cp tests/cases/coupling_negative.txt $(COUPLING_BAD)/negative/shift_ff_bound.txt
 	@head -c -40 $(COUPLING_CASES)/func_ss_bound.txt > $(COUPLING_BAD)/cut/func_ss_bound.txt
-	@for case in good missing negative cut; do \
+	@sed -i '/^unconstrained endpoints /d' $(COUPLING_BAD)/uncounted/shift_ff_plain.txt
+	@cp tests/cases/coupling_unconstrained.txt $(COUPLING_BAD)/unconstrained/shift_ss_bound.txt
+	@sed -i 's/^\(  unconstrained  .*\)  bounded$$/\1  free/' $(COUPLING_BAD)/unbounded/func_ss_bound.txt
+	@sed -i 's/ endpoints 10326 / endpoints 4937 /' $(COUPLING_BAD)/short/shift_*.txt
+	@for case in $(COUPLING_BAD_CASES); do \
 	  python3 scripts/coupling_report.py $(COUPLING_BAD)/$$case $(COUPLING_BAD)/$$case/source.txt \
 	    > $(COUPLING_BAD)/$$case/report.txt 2> $(COUPLING_BAD)/$$case/report.err; \
 	  echo $$? > $(COUPLING_BAD)/$$case/status; \
@@ -235,11 +244,38 @@ coupling-bad:
 	@[ $$(cat $(COUPLING_BAD)/missing/status) -eq 2 ] && grep -q 'shift_ss_bound.txt is missing' $(COUPLING_BAD)/missing/report.err || \
 	  { echo "FAIL bad case: the report did not stop on a missing run"; exit 1; }
 	@[ $$(cat $(COUPLING_BAD)/negative/status) -eq 1 ] && grep -qx 'COUPLING FAIL' $(COUPLING_BAD)/negative/report.txt && \
-	  grep -Eq '^shift +hold +FF +-[0-9]+\.[0-9] +-[0-9]+\.[0-9] +[0-9]+ +[1-9][0-9]* +FAIL$$' $(COUPLING_BAD)/negative/report.txt && \
+	  grep -Eq '^shift +hold +FF +-[0-9]+\.[0-9] +-[0-9]+\.[0-9] +[0-9]+ +0 +[1-9][0-9]* +FAIL$$' $(COUPLING_BAD)/negative/report.txt && \
 	  grep -Eq '^ +-[0-9]+\.[0-9] +(-?[0-9]+\.[0-9]|met) +[^ ]+$$' $(COUPLING_BAD)/negative/report.txt || \
 	  { echo "FAIL bad case: the report did not fail and name the endpoints of a negative hold slack"; exit 1; }
 	@[ $$(cat $(COUPLING_BAD)/cut/status) -eq 2 ] && grep -q 'func_ss_bound.txt' $(COUPLING_BAD)/cut/report.err || \
 	  { echo "FAIL bad case: the report did not stop on a run cut off inside a line"; exit 1; }
+	@[ $$(cat $(COUPLING_BAD)/uncounted/status) -eq 2 ] && \
+	  grep -q 'shift_ff_plain.txt has no count of unconstrained endpoints' $(COUPLING_BAD)/uncounted/report.err || \
+	  { echo "FAIL bad case: the report did not stop on a run without its count of unconstrained endpoints"; exit 1; }
+	@report=$(COUPLING_BAD)/unconstrained/report.txt; \
+	  [ $$(cat $(COUPLING_BAD)/unconstrained/status) -eq 1 ] && grep -qx 'COUPLING FAIL' $$report && \
+	  grep -qx 'failing endpoints: 0 in 0 of 8 checks' $$report && \
+	  grep -qx 'unconstrained endpoints, shift bound at SS: 3' $$report && \
+	  grep -qx '  scan_out\[2\]  free' $$report && \
+	  [ $$(grep -Ec '^shift +(setup|hold) +SS .* 3 +0  FAIL$$' $$report) -eq 2 ] && \
+	  grep -qx 'runs with unconstrained endpoints: 1 of 8, shift checks with fewer endpoints than func: 0 of 8' $$report || \
+	  { echo "FAIL bad case: the report did not fail a shift run with three unconstrained endpoints, for that alone"; exit 1; }
+	@report=$(COUPLING_BAD)/unbounded/report.txt; \
+	  [ $$(cat $(COUPLING_BAD)/unbounded/status) -eq 1 ] && grep -qx 'COUPLING FAIL' $$report && \
+	  grep -qx 'unconstrained endpoints, func bound at SS: 1' $$report && \
+	  grep -qxF '  u_reset_sync.sync_meta$$_DFF_P_/D  free' $$report && \
+	  grep -qx 'runs with unconstrained endpoints: 1 of 8, shift checks with fewer endpoints than func: 0 of 8' $$report || \
+	  { echo "FAIL bad case: the report kept the listed reset endpoint without its bound"; exit 1; }
+	@report=$(COUPLING_BAD)/short/report.txt; \
+	  [ $$(cat $(COUPLING_BAD)/short/status) -eq 1 ] && grep -qx 'COUPLING FAIL' $$report && \
+	  grep -qx 'failing endpoints: 0 in 0 of 8 checks' $$report && \
+	  [ $$(grep -Ec '^short, shift (setup|hold) (bound|plain) at (SS|FF): 4937 endpoints timed, func 10326$$' $$report) -eq 8 ] && \
+	  grep -qx 'runs with unconstrained endpoints: 0 of 8, shift checks with fewer endpoints than func: 8 of 8' $$report || \
+	  { echo "FAIL bad case: the report did not fail four shift runs timing 4,937 endpoints against 10,326, for that alone"; exit 1; }
 	@echo "PASS bad case: the report passed the hand-made runs, stopped on a missing run ($$(cat $(COUPLING_BAD)/missing/report.err))," \
 	  "failed a negative hold slack ($$(grep '^failing endpoints:' $(COUPLING_BAD)/negative/report.txt))" \
 	  "and stopped on a cut run ($$(cat $(COUPLING_BAD)/cut/report.err))"
+	@echo "PASS bad case: the report stopped on a run without its count ($$(cat $(COUPLING_BAD)/uncounted/report.err))," \
+	  "failed $$(grep '^unconstrained endpoints,' $(COUPLING_BAD)/unconstrained/report.txt)," \
+	  "failed the listed reset endpoint unbounded ($$(grep '^unconstrained endpoints,' $(COUPLING_BAD)/unbounded/report.txt))" \
+	  "and failed the short shift runs ($$(grep -c '^short,' $(COUPLING_BAD)/short/report.txt) checks, $$(grep -m1 '^short,' $(COUPLING_BAD)/short/report.txt))"

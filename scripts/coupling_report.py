@@ -2,9 +2,12 @@
 """Verdict of the timing runs with the top level's bus beside the block.
 
 usage: coupling_report.py COUPLING_DIR SOURCE_FILE
-Judges setup and hold of the bound runs in both modes at SS and FF. Exits 1
-on any negative slack, and 2 on a missing or unreadable run or one that times
-no endpoint.
+Judges setup and hold of the bound runs in both modes at SS and FF, and the
+endpoints of every run. Exits 1 on any negative slack at the bound, on any
+unconstrained endpoint that BOUNDED_ENDPOINTS does not list for its mode or
+that its run does not bound, and on a shift check that times fewer endpoints
+than the func check of the same corner and parasitics. Exits 2 on a missing
+or unreadable run or one that times no endpoint.
 """
 
 import math
@@ -13,12 +16,23 @@ import sys
 from pathlib import Path
 
 CONSTRAINTS = re.compile(r"constraints (\S+)$")
+UNCONSTRAINED = re.compile(r"unconstrained endpoints ([0-9]+)$")
+UNCONSTRAINED_ENDPOINT = re.compile(r"  unconstrained  (\S+)  (bounded|free)$")
 RESULT = re.compile(r"(setup|hold) wns (-?[0-9.]+) tns (-?[0-9.]+) endpoints ([0-9]+) failing ([0-9]+)$")
 ENDPOINT = re.compile(r"\s+(-?[0-9.]+)\s+(\S+)$")
 SPEF_LINE = re.compile(r"coupling spef: .*")
 MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
 CHECKS = ("setup", "hold")
+RUNS = ("bound", "plain")
+
+# Endpoints that check_setup lists and a run may keep, by mode, each only
+# while a set_max_delay bounds it in that run.
+BOUNDED_ENDPOINTS = {
+    # rst_n has no clock outside the block, so the functional constraints bound
+    # its wire to the first synchroniser stage with set_max_delay alone
+    ("func", "u_reset_sync.sync_meta$_DFF_P_/D"),
+}
 
 
 def fail(message):
@@ -31,7 +45,8 @@ def negative(slack):
     return math.copysign(1.0, slack) < 0
 
 
-# check: (WNS, TNS, failing count, {failing endpoint: slack}, timed endpoints)
+# check: (WNS, TNS, failing count, {failing endpoint: slack}, timed endpoints),
+# and "unconstrained": {endpoint: "bounded" or "free"}
 def read_run(path):
     if not path.is_file():
         fail(f"{path} is missing")
@@ -46,10 +61,28 @@ def read_run(path):
         fail(f"{path} does not name its constraints")
     checks = {}
     check = None
+    unconstrained = None
+    listed = {}
     for line in lines[1:]:
+        count = UNCONSTRAINED.match(line)
+        if count:
+            if unconstrained is not None or check is not None:
+                fail(f"{path}: misplaced line '{line}'")
+            unconstrained = int(count.group(1))
+            continue
+        endpoint = UNCONSTRAINED_ENDPOINT.match(line)
+        if endpoint:
+            if unconstrained is None or check is not None or endpoint.group(1) in listed:
+                fail(f"{path}: misplaced line '{line}'")
+            listed[endpoint.group(1)] = endpoint.group(2)
+            continue
         result = RESULT.match(line)
         if result:
             check = result.group(1)
+            if unconstrained is None:
+                fail(f"{path} has no count of unconstrained endpoints")
+            if check in checks:
+                fail(f"{path}: misplaced line '{line}'")
             checks[check] = (float(result.group(2)), float(result.group(3)), int(result.group(5)), {},
                              int(result.group(4)))
             continue
@@ -57,6 +90,10 @@ def read_run(path):
         if not endpoint or check is None:
             fail(f"{path}: unread line '{line}'")
         checks[check][3][endpoint.group(2)] = float(endpoint.group(1))
+    if unconstrained is None:
+        fail(f"{path} has no count of unconstrained endpoints")
+    if len(listed) != unconstrained:
+        fail(f"{path} lists {len(listed)} unconstrained endpoints of {unconstrained}")
     for check in CHECKS:
         if check not in checks:
             fail(f"{path} has no {check} result")
@@ -68,20 +105,34 @@ def read_run(path):
         if negative(wns) != bool(count):
             fail(f"{path} gives {check} WNS {wns:.1f} with {count} failing endpoints")
     checks["constraints"] = constraints.group(1)
+    checks["unconstrained"] = listed
     return checks
 
 
-def table(title, runs, run, judged):
+def table(title, runs, run, judge):
     print(title)
-    print(f"{'mode':6} {'check':6} {'corner':6} {'WNS':>9} {'TNS':>11} {'endpoints':>10} {'failing':>8}"
-          + ("  verdict" if judged else ""))
+    print(f"{'mode':6} {'check':6} {'corner':6} {'WNS':>9} {'TNS':>11} {'endpoints':>10} {'unconstrained':>13} "
+          f"{'failing':>8}  verdict")
     for mode in MODES:
         for corner in CORNERS:
             for check in CHECKS:
                 wns, tns, count, _, timed = runs[(mode, corner, run)][check]
-                verdict = ("  FAIL" if count else "  pass") if judged else ""
-                print(f"{mode:6} {check:6} {corner.upper():6} {wns:9.1f} {tns:11.1f} {timed:10d} {count:8d}{verdict}")
+                unconstrained = len(runs[(mode, corner, run)]["unconstrained"])
+                verdict = "FAIL" if judge(mode, corner, check) else "pass"
+                print(f"{mode:6} {check:6} {corner.upper():6} {wns:9.1f} {tns:11.1f} {timed:10d} {unconstrained:13d} "
+                      f"{count:8d}  {verdict}")
     print()
+
+
+# unconstrained endpoints of a run that BOUNDED_ENDPOINTS does not cover
+def unconstrained_failures(runs, mode, corner, run):
+    return {endpoint: state for endpoint, state in runs[(mode, corner, run)]["unconstrained"].items()
+            if (mode, endpoint) not in BOUNDED_ENDPOINTS or state != "bounded"}
+
+
+# a shift check that times fewer endpoints than the func check beside it
+def short(runs, corner, run, check):
+    return runs[("shift", corner, run)][check][4] < runs[("func", corner, run)][check][4]
 
 
 def main():
@@ -97,20 +148,31 @@ def main():
     if len(spef) != 1:
         fail(f"{spef_log} has no summary")
     runs = {(mode, corner, run): read_run(folder / f"{mode}_{corner}_{run}.txt")
-            for mode in MODES for corner in CORNERS for run in ("bound", "plain")}
+            for mode in MODES for corner in CORNERS for run in RUNS}
 
     print(f"database: {source_path.read_text().split()[0]}")
     for mode in MODES:
-        files = sorted({runs[(mode, corner, run)]["constraints"] for corner in CORNERS for run in ("bound", "plain")})
+        files = sorted({runs[(mode, corner, run)]["constraints"] for corner in CORNERS for run in RUNS})
         print(f"{mode} constraints: {', '.join(files)}")
     print(spef[0])
     print("bound: bus coupling 2 on late paths and 0 on early ones, clock branches included")
     print("alone: the block without the bus, every coupling capacitance kept as extracted")
+    print("every run: no unconstrained endpoint beyond the listed ones, and shift timing at least the endpoints of func")
     print("slacks in ps")
     print()
 
-    table("judged, the bound:", runs, "bound", True)
-    table("not judged, the block alone:", runs, "plain", False)
+    unconstrained = {key: unconstrained_failures(runs, *key) for key in runs}
+    shortfalls = [(corner, run, check) for corner in CORNERS for run in RUNS for check in CHECKS
+                  if short(runs, corner, run, check)]
+
+    def endpoints_fail(mode, corner, run, check):
+        return bool(unconstrained[(mode, corner, run)]) or (mode == "shift" and (corner, run, check) in shortfalls)
+
+    table("judged, the bound:", runs, "bound",
+          lambda mode, corner, check: runs[(mode, corner, "bound")][check][2] > 0
+          or endpoints_fail(mode, corner, "bound", check))
+    table("the block alone, endpoints judged and slack not:", runs, "plain",
+          lambda mode, corner, check: endpoints_fail(mode, corner, "plain", check))
 
     failures = []
     for mode in MODES:
@@ -126,11 +188,29 @@ def main():
             print(f"  {slack:8.1f} {before:>8}  {endpoint}")
         print()
 
+    kept = sorted({(mode, endpoint) for (mode, corner, run), checks in runs.items()
+                   for endpoint in checks["unconstrained"] if endpoint not in unconstrained[(mode, corner, run)]})
+    for mode, endpoint in kept:
+        print(f"listed, {mode}: {endpoint}, unconstrained and bounded by set_max_delay")
+    for (mode, corner, run), endpoints in unconstrained.items():
+        if endpoints:
+            print(f"unconstrained endpoints, {mode} {run} at {corner.upper()}: {len(endpoints)}")
+            for endpoint, state in sorted(endpoints.items()):
+                print(f"  {endpoint}  {state}")
+    for corner, run, check in shortfalls:
+        print(f"short, shift {check} {run} at {corner.upper()}: {runs[('shift', corner, run)][check][4]} endpoints "
+              f"timed, func {runs[('func', corner, run)][check][4]}")
+    print()
+
     count = sum(len(failing) for _, _, _, failing, _ in failures)
     judged = len(MODES) * len(CORNERS) * len(CHECKS)
+    untimed = [key for key, endpoints in unconstrained.items() if endpoints]
     print(f"failing endpoints: {count} in {len(failures)} of {judged} checks")
-    print("COUPLING FAIL" if failures else "COUPLING PASS")
-    return 1 if failures else 0
+    print(f"runs with unconstrained endpoints: {len(untimed)} of {len(runs)}, "
+          f"shift checks with fewer endpoints than func: {len(shortfalls)} of {len(CORNERS) * len(RUNS) * len(CHECKS)}")
+    passed = not failures and not untimed and not shortfalls
+    print("COUPLING PASS" if passed else "COUPLING FAIL")
+    return 0 if passed else 1
 
 
 # A run that can't be read exits 2. read_run raises the message alone, so that

@@ -37,8 +37,45 @@ read_parasitics $reads
 source [file join [file dirname [info script]] views_annotation.tcl]
 views_unannotated_loads
 
-set report [open $::env(VIEWS_REPORT) w]
+# The result is written under a temporary name and renamed when complete, so
+# that a session that stops leaves no result for make to take as up to date.
+set report [open $::env(VIEWS_REPORT).new w]
 puts $report "constraints [file normalize $::env(VIEWS_SDC)]"
+
+# unconstrained endpoints as check_setup lists them
+# check_setup also lists an endpoint that only a set_max_delay bounds (the
+# first reset synchroniser stage in the functional mode), so each one is
+# marked bounded or free, and the report judges them.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set text [sta::redirect_string_end]
+set unconstrained {}
+set listed 0
+foreach line [split $text "\n"] {
+  if {[regexp {^Warning: There (?:is|are) ([0-9]+) unconstrained endpoints?\.$} $line -> listed]} {
+    continue
+  }
+  if {[regexp {^  (\S+)$} $line -> name]} {
+    lappend unconstrained $name
+  } elseif {[string trim $line] ne ""} {
+    error "coupling timing: unread line of check_setup '$line'"
+  }
+}
+if {$listed != [llength $unconstrained]} {
+  error "coupling timing: check_setup counts $listed unconstrained endpoints and lists [llength $unconstrained]"
+}
+puts $report "unconstrained endpoints [llength $unconstrained]"
+foreach name $unconstrained {
+  set state free
+  foreach end [find_timing_paths -to $name -unconstrained] {
+    if {![$end is_unconstrained]} {
+      set state bounded
+    }
+  }
+  puts $report "  unconstrained  $name  $state"
+}
+puts "coupling timing: [llength $unconstrained] unconstrained endpoints"
+
 foreach {check side} {setup max hold min} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
@@ -57,3 +94,4 @@ foreach {check side} {setup max hold min} {
     $check $worst $total [llength $failing] [llength $ends]]
 }
 close $report
+file rename -force $::env(VIEWS_REPORT).new $::env(VIEWS_REPORT)
