@@ -147,8 +147,10 @@ All hashes are linear over GF(2). Bit *i* of the flow key is ``key[i]``.
   rank 8, and the 16 rows together have rank 16. Because the ratio of the
   two ways, x^k, differs for every byte, any two bytes of the key together
   reach all 65,536 pairs of rows. Keys that differ in any one or two bytes,
-  or in an aligned field of two bytes or more (an address, a port), are
-  therefore spread over the pairs of rows as random keys are.
+  or in a field of two bytes or more that starts on a byte boundary (an
+  address, a port), are therefore spread over the pairs of rows as random
+  keys are. A field that starts inside a byte can reach fewer rows (an 8-bit
+  field at bit 4 reaches 128 rows of way 0 and 64 of way 1).
 * VF index, ``v[r]`` for *r* = 0 to 6: the parity of every bit *i* of the
   60-bit value ``{VLAN, MAC}`` (MAC in bits 47 to 0) with ``i mod 7 = r``.
 * RSS hash: the Toeplitz hash of the 128-bit key with the 160-bit secret
