@@ -223,3 +223,24 @@
  	test -f $@
  	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
  	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+--- /dev/null
++++ b/mk/flow_eco_access.mk
+@@ -0,0 +1,18 @@
++# Flops whose pins the shift round's router found without an access point
++# (DRT-1231) although the round left their nets alone. The round routes their
++# nets again with its own from the start: a retry inside the round continues
++# from the stopped router's database, and in run 018 it ended with 194
++# spacing violations on clock and rail wires that no iteration removed.
++$(ECO_RESULTS)/6_1_fill.odb: ECO_ACCESS_INSTS += u_insert_engine.held_valid0$$$$_DFFE_PP_
++$(eval $(call stage-stamp,$(ECO_VARIANT)_access,mk/flow_eco_access.mk))
++$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/$(ECO_VARIANT)_access
++
++# every round's routing ends without a violation
++ECO_DRC_REPORTS := $(FLOW_WORK)/reports/asap7/fse/base
++$(ECO_RESULTS)/%.drc_clean: $(ECO_RESULTS)/%.odb
++	@test -f $(ECO_DRC_REPORTS)/$*_drc.rpt || { echo "$*: no routing report"; exit 1; }
++	@! grep -q 'violation type' $(ECO_DRC_REPORTS)/$*_drc.rpt || \
++	  { echo "$*: $$(grep -c 'violation type' $(ECO_DRC_REPORTS)/$*_drc.rpt) routing violations"; exit 1; }
++	@touch $@
++$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/7_1_coupling.drc_clean
++$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.drc_clean
