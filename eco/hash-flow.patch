@@ -244,3 +244,100 @@
 +	@touch $@
 +$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/7_1_coupling.drc_clean
 +$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.drc_clean
+--- /dev/null
++++ b/flow/eco_close.tcl
+@@ -0,0 +1,40 @@
++# Closing round on the routed database of the two timing rounds, in the
++# functional mode with the top level's bus at the bound, as the first round.
++# Once routed, the first round's repairs came out 30 ps short on the insert
++# engine's row registers, whose new nets it had timed with estimated wires,
++# and one net of 73 loads broke the slew limit. This round repairs slew,
++# capacitance, setup and hold on the routed wires, with margins that cover
++# that difference. Only new and resized cells move, and only their nets are
++# routed again.
++source $::env(SCRIPTS_DIR)/load.tcl
++source $::env(SCRIPTS_DIR)/read_liberty.tcl
++source [file join [file dirname [info script]] eco_common.tcl]
++read_db $::env(ECO_INPUT_ODB)
++
++foreach corner {slow fast} {
++  read_spef -corner $corner -max $::env(ECO_SPEF_LATE)
++  read_spef -corner $corner -min $::env(ECO_SPEF_EARLY)
++}
++set ::clock_tree_built 1
++source $::env(ECO_SDC)
++set_propagated_clock [all_clocks]
++source $::env(PLATFORM_DIR)/setRC.tcl
++source [file join [file dirname [info script]] final_rc.tcl]
++set_dont_use $::env(DONT_USE_CELLS)
++report_worst_slack -max
++report_worst_slack -min
++report_tns
++
++set block [ord::get_db_block]
++set before [eco_cells]
++
++remove_fillers
++global_route -start_incremental
++repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
++repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
++repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
++report_worst_slack -max
++report_worst_slack -min
++report_tns
++
++eco_route $before $::env(ECO_ODB)
+--- /dev/null
++++ b/mk/flow_eco_close.mk
+@@ -0,0 +1,51 @@
++# Closing round on the layout of the two timing rounds (flow/eco_close.tcl),
++# written as the flow variant closure, whose final report and GDS come from
++# the flow's own steps. Its layout is the final one.
++CLOSE_VARIANT := closure
++CLOSE_RESULTS := $(FLOW_WORK)/results/asap7/fse/$(CLOSE_VARIANT)
++CLOSE_SETUP_MARGIN ?= 20
++CLOSE_SLEW_MARGIN ?= 10
++CLOSE_ACCESS_INSTS ?= $(ECO_ACCESS_INSTS) u_insert_engine.held_valid0$$$$_DFFE_PP_
++CLOSE_INPUTS := flow/eco_close.tcl flow/eco_common.tcl mk/flow_eco_close.mk constraints/fse_func.sdc
++
++$(eval $(call stage-stamp,$(CLOSE_VARIANT),$(CLOSE_INPUTS)))
++
++eco: $(CLOSE_RESULTS)/6_final.odb $(CLOSE_RESULTS)/6_final.gds
++
++$(CLOSE_RESULTS)/bus_2.spef $(CLOSE_RESULTS)/bus_0.spef &: $(ECO_RESULTS)/6_final.odb $(STAMPS)/$(CLOSE_VARIANT)
++	mkdir -p $(@D)
++	VIEWS_DB=$< VIEWS_HOST_BUS=1 VIEWS_KEEP_COUPLING=1 VIEWS_SPEF=$(@D)/bus.spef $(ECO_EXTRACT) > $(@D)/bus_extract.log 2>&1 || \
++	  { tail -5 $(@D)/bus_extract.log; exit 1; }
++	! grep -E '^\[ERROR' $(@D)/bus_extract.log
++	python3 scripts/coupling_spef.py $(@D)/bus.spef 2:$(@D)/bus_2.spef 0:$(@D)/bus_0.spef
++	rm $(@D)/bus.spef
++
++$(CLOSE_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(CLOSE_RESULTS)/bus_2.spef $(CLOSE_RESULTS)/bus_0.spef
++	rm -f $@
++	$(ORFS) FLOW_VARIANT=$(CLOSE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=7_3_$(CLOSE_VARIANT) \
++	  ECO_INPUT_ODB=$< ECO_SPEF_LATE=$(CLOSE_RESULTS)/bus_2.spef ECO_SPEF_EARLY=$(CLOSE_RESULTS)/bus_0.spef \
++	  ECO_ODB=$@ ECO_SDC=$(CURDIR)/constraints/fse_func.sdc ECO_SETUP_MARGIN=$(CLOSE_SETUP_MARGIN) \
++	  ECO_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ACCESS_INSTS='$(CLOSE_ACCESS_INSTS)'
++	test -f $@
++	cp $(FLOW_RESULTS)/6_final.sdc $(CLOSE_RESULTS)/6_1_fill.sdc
++	cp $(FLOW_RESULTS)/6_final.sdc $(CLOSE_RESULTS)/6_final.sdc
++
++$(CLOSE_RESULTS)/6_1_fill.drc_clean: $(CLOSE_RESULTS)/6_1_fill.odb
++	@report=$(FLOW_WORK)/reports/asap7/fse/$(CLOSE_VARIANT)/6_1_fill_drc.rpt; \
++	  test -f $$report || { echo "closure: no routing report"; exit 1; }; \
++	  ! grep -q 'violation type' $$report || { echo "closure: $$(grep -c 'violation type' $$report) routing violations"; exit 1; }
++	@touch $@
++
++$(CLOSE_RESULTS)/6_final.odb: $(CLOSE_RESULTS)/6_1_fill.odb $(CLOSE_RESULTS)/6_1_fill.drc_clean
++	$(ORFS) FLOW_VARIANT=$(CLOSE_VARIANT) do-6_report
++
++$(CLOSE_RESULTS)/6_final.gds: $(CLOSE_RESULTS)/6_final.odb
++	$(ORFS) FLOW_VARIANT=$(CLOSE_VARIANT) do-gds
++
++SCAN_DB := $(CLOSE_RESULTS)/6_final.odb
++XCHECK_NETLISTS := $(XCHECK_SYNTH) $(CLOSE_RESULTS)/6_final.v
++BENCH_NETLIST := $(CLOSE_RESULTS)/6_final.v
++SLVT_DB := $(CLOSE_RESULTS)/6_final.odb
++IMAGE_ODB := $(CLOSE_RESULTS)/6_final.odb
++VIEWS_DB := $(CLOSE_RESULTS)/6_final.odb
++IR_REPORT_DB := $(CLOSE_RESULTS)/6_final.odb

@@ -55,4 +55,4 @@ hash-check-xcheck: hash-copy-exists
 # release 1.2's layout pictures, beside the earlier releases'
 hash-layout-image: hash-copy-exists
 	+@$(HASH_MAKE) layout-image IMAGE_PNG=$(CURDIR)/doc/layout-1.2.png IMAGE_CONGESTION=$(CURDIR)/doc/congestion-1.2.png \
-	  IMAGE_TITLE='fse release 1.2, eco/6_final.odb'
+	  IMAGE_TITLE='fse release 1.2, closure/6_final.odb'

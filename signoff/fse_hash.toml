@@ -3,13 +3,13 @@ name = "fse-hash"
 design = "build/hash/design.json"
 
 [vars]
-# the final layout is the timing ECO's, in the flow variant eco of the copy's build
-stage = "../eco/6_final"
+# the final layout is the closing round's, in the flow variant closure of the copy's build
+stage = "../closure/6_final"
 
 [files]
 synth = "build/hash/build/flow/results/asap7/fse/base/1_2_yosys.v"
 odb = "build/hash/build/flow/results/asap7/fse/base/$stage.odb"
-gds = "build/hash/build/flow/results/asap7/fse/eco/6_final.gds"
+gds = "build/hash/build/flow/results/asap7/fse/closure/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -18,6 +18,10 @@ sdc = ["build/hash/src/constraints/fse_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["build/hash/src/constraints/fse_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["build/hash/src/constraints/fse_capture.sdc"]
 
 [[allow]]
 what = "unread_input"
@@ -43,6 +47,12 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchroniser, so the tester drives the reset against scan_clk with the port delays of the shift mode"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the synchroniser, so the tester drives the reset against scan_clk with the port delays of the capture mode"
 
 [power]
 # the peak workload only, without reset and table loading
