@@ -37,3 +37,23 @@ fse-clear,setup_slack_ns,0.014956
 fse-clear,synth_cells,27906
 fse-clear,timed_endpoints,20649
 fse-clear,wire_length_um,230123
+fse-hash,bench_churn_throughput_permille,952.4
+fse-hash,bench_cycles,6364
+fse-hash,bench_latency_cycles,9
+fse-hash,bench_service_flows,343
+fse-hash,bench_throughput_permille,941.7
+fse-hash,bench_workload_end_ns,5989
+fse-hash,bench_workload_start_ns,3725.8
+fse-hash,cell_area_um2,5056.1
+fse-hash,core_area_um2,21298.5
+fse-hash,die_area_um2,22604.8
+fse-hash,excepted_endpoints,4
+fse-hash,exceptions,8
+fse-hash,hold_slack_ns,0.011273
+fse-hash,max_delays_ns,0.943
+fse-hash,period_ns,0.943
+fse-hash,power_mw,38.3537
+fse-hash,setup_slack_ns,0.011267
+fse-hash,synth_cells,30101
+fse-hash,timed_endpoints,35627
+fse-hash,wire_length_um,250790
