@@ -337,4 +337,4 @@ existed, so nothing here reads its slack.
      - The section Hashes matches the RTL and the model (row 30), and each rank it states holds. Its last sentence holds only for fields that start on a byte boundary (an 8-bit field at bit 4 reaches 128 rows of way 1), and the section says nothing of the row pair, which decides how many flows fit (row 30). The new paragraph of Scan capture matches ``fse_shift.sdc`` and ``check-scan-en``, and the check derate of Timing budget matches the constraints and OpenSTA's reading of them (row 31). The section Scan capture gives the capture mode its own constraints, and the plan lists capture as a mode from release 1.2, but ``signoff/fse_hash.toml`` times func and shift alone. With ``scan_en`` free the shift mode times every endpoint of the capture mode (row 31), so nothing is left untimed, but no document says so.
      - minor
      - The section Hashes says that fields are taken on byte boundaries and, once the indices change, that every two bytes reach every row pair. The section Scan capture says that release 1.2 times the capture cycle through the shift mode, or ``signoff/fse_hash.toml`` gains the capture mode.
-     - not covered
+     - The section Hashes states the byte-boundary condition with a field at bit 4 as the example (128 rows of way 0 and 64 of way 1, counted with the section's matrices). ``signoff/fse_hash.toml`` times the capture mode with the copy's ``constraints/fse_capture.sdc``, beside the func and shift modes.

@@ -8,8 +8,8 @@ west, east and south edges, and lets the top level's host-interface bus cross
 it on every third M7 track. Release 1.0 is signed off (run 012), and what
 no check judges is listed under Open items. Release 1.1, which adds the
 counter clear as an ECO on release 1.0's layout and is signed off in run
-014, is described under Release 1.1, and release 1.2, not finished, under
-Release 1.2.
+014, is described under Release 1.1, and release 1.2, a new layout with
+new flow indices and restored timing checks, under Release 1.2.
 
 Placement
 ---------
@@ -441,10 +441,11 @@ Not analysed, and estimates
   grid. It covers R0 at the stated phase and within 96 nm of it in x, and
   not an offset in y. Current density is not judged.
 * Capture cycles (``test_mode`` high, ``scan_en`` low) have no mode of their
-  own. The shift mode times the same register paths, because the kit's scan
-  flip-flops check D and SI whatever SE is. ``scan_en`` is a constant in
-  every mode of releases 1.0 and 1.1, and a tester input of release 1.2's
-  shift mode.
+  own in releases 1.0 and 1.1. Their shift mode times the same register
+  paths, because the kit's scan flip-flops check D and SI whatever SE is.
+  ``scan_en`` is a constant in every mode of releases 1.0 and 1.1. Release
+  1.2 times it as a tester input of the shift mode, and signs off the
+  capture mode as well.
 
 Open items
 ----------
@@ -507,15 +508,41 @@ derated by 10%. Its ports, pins, outline, macro places, power grid and
 reserved tracks are release 1.0's, as the floorplan and its check hold
 them; its cells, clock tree and routing are new. Its views are in
 ``views/1.2`` (``make hash-views``, ``make hash-views-commit``), built from
-``build/hash/build/flow/results/asap7/fse/eco/6_final.*``, and its IR report
+``build/hash/build/flow/results/asap7/fse/closure/6_final.*``, and its IR report
 is ``make hash-ir-report``. Its constraints are those of the patched copy,
 ``build/hash/src/constraints``: the functional mode is release 1.1's with
 the SRAM check derate, and the shift mode times ``scan_en`` with the
 tester's budget (section Scan).
 
-Release 1.2's final layout is not built yet (its run stopped before the end
-of the timing ECO), so there are no release 1.2 views, arcs or figures for
-the top level, and the top level uses release 1.1's views until then.
+The layout differs from release 1.1's inside the outline only, so for the
+top level:
+
+* The abstract ``views/1.2/fse.lef`` equals ``views/1.1/fse.lef`` but for
+  its notice line, so the floorplan, the halo, the reserved M7 tracks and
+  the power connection stay as above. ``make
+  hash-check-lef`` and ``make hash-check-lef-committed`` hold it to the
+  reserved tracks.
+* The timing models ``views/1.2/fse_ss.lib``, ``fse_tt.lib`` and
+  ``fse_ff.lib`` have the same arcs as release 1.1's, with new values.
+  ``scripts/lib_compare.py`` gives the largest change of every table. At SS
+  the clock-to-output of ``m_axis_tvalid`` rose by up to 69.8 ps (684.4 ps
+  at the smallest load, against 614.6 ps) and that of ``s_axis_tready`` by
+  59.3 ps. The setup requirement of ``s_axis_tdata[9]`` rose by 87.1 ps and
+  its hold requirement fell by 92.0 ps. At FF the largest change is 54.4
+  ps (``m_axis_tvalid``). The largest setup requirement of any input stays
+  at ``s_axis_tvalid`` (76.5 ps at SS, 21.5 ps at FF) and the largest hold
+  requirement moves by under 1 ps (244.0 ps at SS, 143.8 ps at FF). The
+  top level's timing must be run again with release 1.2's models.
+* The integration constraints, budgets, clocks, reset and power rules are
+  release 1.0's. ``scan_en`` has the tester's budget (section Scan). The
+  scan chains hold 579 flops each (chains 0 to 5) and 578 (chains 6 and
+  7), 4,630 in all.
+
+Release 1.2's hand-off files are built by ``make hash`` (GDS and netlist,
+``build/hash/build/flow/results/asap7/fse/closure/6_final.gds`` and
+``6_final.v``) and ``make hash-views`` (abstract, timing models, SPEF and
+SDC in ``build/hash/build/views``), and ``make hash-ir-report`` writes its
+IR report to ``build/hash/build/ir/report.txt``.
 
 Hand-off files
 --------------

@@ -275,7 +275,11 @@ A capture cycle does not reach these parts:
 Capture runs at the 10 ns of ``scan_clk``, so it shows stuck-at faults and
 not whether a path meets 943 ps. Its timing mode is ``capture``
 (``constraints/fse_capture.sdc``). No path in it has an exception. The SRAM
-arcs stay timed, although their chip enables are held off.
+arcs stay timed, although their chip enables are held off. Release 1.2's
+sign-off times this mode beside the functional and shift modes. The
+sign-offs of releases 1.0 and 1.1 time func and shift only, and their shift
+mode covers the same register paths, because the kit's scan flip-flops
+check D and SI whatever SE is.
 
 ================  ====================================================================================
 Setting           Value

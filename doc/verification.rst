@@ -410,14 +410,14 @@ In a copy of the project with both patches applied to ``rtl/`` and ``tb/``,
 ``signoff run signoff/fse.toml --only design,bench,coverage,mutants -j 4``
 (and ``--seed 2`` for the second draw) gave, on the bench patch as committed:
 
-====================  ==============================================
-Check                 Result
-====================  ==============================================
-bench                 12 of 12 runs pass, 941.7 per 1000, 9 cycles, churn 952.4 per 1000
-coverage              492 of 492 lines, 175 of 175 branches
-mutants, first draw   30 of 30, control 20 of 20
-mutants, ``--seed 2`` 26 of 30 (two proved equivalent), control 20 of 20
-====================  ==============================================
+======================  ==============================================
+Check                   Result
+======================  ==============================================
+bench                   12 of 12 runs pass, 941.7 per 1000, 9 cycles, churn 952.4 per 1000
+coverage                492 of 492 lines, 175 of 175 branches
+mutants, first draw     30 of 30, control 20 of 20
+mutants, ``--seed 2``   26 of 30 (two proved equivalent), control 20 of 20
+======================  ==============================================
 
 The four survivors of the second draw are those of release 1.0's list above
 (``fse_egress`` stored bit 62, ``fse_flow_match`` ``read_3``, and two in the

@@ -19,4 +19,5 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 016-xtalk-clock,014ee78,clock stage stopped in detailed routing (DRT-1231),n/a,n/a,n/a,0,8776 (iteration 2),n/a,32474
 016-xtalk-round,ab515e1 + changes in 7a8ab21 (third run),round repaired; detailed routing stopped (DRT-1231),-159.9 (bound) / +15.35 (nominal) before routing,-10479.4 (bound),+5.0 (bound) / +13.87 (nominal) before routing,0,533 (iteration 2),n/a,33604
 018-hash-first,036acf3,detailed routing stopped (first definition of the indices),n/a,n/a,n/a,0,n/a,n/a,33476
-018-hash,deadffc + c07ab89,timing ECO shift round routing (not finished),+0.35 (base 6_final) / +5.04 (bound; before routing),0.00,+10.12 (bound; before routing),0,9370 (shift round; retry iteration 1),n/a,36633
+018-hash,deadffc + c07ab89 + c409645,timing ECO after two rounds (sign-off FAIL: slack and electrical),-16.1 (sign-off func SS),-29.8,+11.0 (sign-off FF),0,0,n/a,36633
+018-hash-close,48dbd3e,closing round; SIGNOFF PASS fse-hash,+11.3 (sign-off func SS),0.00,+11.3 (sign-off FF),0,0,n/a,36976

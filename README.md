@@ -36,19 +36,18 @@ and the hand-off to the top level in `doc/integration.rst`.
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off. Release 1.0 in run 012 (commit c542c0b),
-release 1.1 in run 014 (commit ff2fa84, release bars from 46f004f): each
-reads `SIGNOFF PASS`, passes `signoff run --release`, and passes every own
-check on its layout. `signoff/pending` is empty. The coupling check was
-restored since (section Release 1.2); on release 1.0's layout, rebuilt in
-this session from 60dbbfb, the restored check passes, and it has not run on
-release 1.1's.
-
-Release 1.2 (new flow indices, `scan_en` timed, SRAM checks derated, the
-coupling check's verdict restored; section Release 1.2) is not signed off
-and has no final layout in the repository: its run (run 018) was in the
-timing ECO's shift round when this README was written. Its function
-sign-off, bench checks and CI steps pass.
+Releases 1.0, 1.1 and 1.2 are signed off. Release 1.0 in run 012 (commit
+c542c0b), release 1.1 in run 014 (commit ff2fa84, release bars from
+46f004f): each reads `SIGNOFF PASS`, passes `signoff run --release`, and
+passes every own check on its layout. Release 1.2 in run 018 (inputs of
+commit 48dbd3e, section Release 1.2): `SIGNOFF PASS fse-hash: 29 passed`
+and every own check on its layout, in the build folder of the run, and
+`signoff run signoff/fse_hash.toml --release` on that build from 8e1ed3c
+reads `SIGNOFF PASS fse-hash: 30 passed` (lock 1 of 1, rebuilt 4 of 4,
+record 22 of 22). `signoff/pending` is empty. The
+coupling check was restored since releases 1.0 and 1.1 were signed off; on
+release 1.0's layout, rebuilt from 60dbbfb, the restored check passes, and
+it has not run on release 1.1's, whose rebuild had not finished.
 
 ### Release 1.0
 
@@ -265,13 +264,16 @@ copy, with its own build folder (`build/hash/build`).
 - The coupling check (`make coupling`, `doc/views.rst`): it judges the
   bound, the bus coupling at 2 on late paths and 0 on early ones with the
   clock branches included, in both modes at SS and FF, setup and hold, and
-  fails on any negative slack or any missing run; its runs read copies of
-  the kit's sequential Liberty without the clock gate's condition, so the
-  shift mode times the registers behind the 22 clock gates. `make
-  coupling-bad` sees the report fail. These rules serve all three releases.
+  fails on any negative slack, any missing run, any unconstrained endpoint
+  but the bounded input of the reset synchroniser, and a shift check that
+  times fewer endpoints than func; its runs read copies of the kit's
+  sequential Liberty without the clock gate's condition, so the shift mode
+  times the registers behind the 22 clock gates. `make coupling-bad` sees
+  the report fail on seven spoilt copies of its hand-made runs. These rules
+  serve all three releases.
 
 Its sign-off configuration is `signoff/fse_hash.toml` (`fse-hash`), with the
-same locked limits, the modes `func` and `shift` from the copy's
+same locked limits, the modes `func`, `shift` and `capture` from the copy's
 constraints, equivalence against its own synthesis, the patched bench,
 coverage and mutants, a goal of at least 200 flows in the service run, and
 `[[rebuilt]]` for `views/1.2/`. Its views are committed under `views/1.2/`
@@ -279,56 +281,97 @@ by `make hash-views-commit`, and its checks are release 1.0's rules made
 inside the copy (`mk/hash.mk`). The design review's rows 30 to 35 cover the
 release.
 
-Run 018 (`runs/018-hash-run.rst`) is the new run, in this session's build
-folder on 12 threads. Its flow reached GDS before the timing ECO (setup
-+0.35 ps in the flow's own report, 0 routing violations, 36,633 cells), and
-its functional round at the bound routed clean (setup +5.04 ps and hold
-+10.05 ps at the bound before routing, 160 hold buffers, 22 clock leaves
-split). Its shift round built the `scan_en` and `test_mode` trees (90
-buffers) and repaired hold with `scan_en` free and the bus at the bound (68
-buffers, +10.12 ps before routing); its detailed routing was still running
-when this README was written, after one stop on a pin without access point
-that the round's retry handled. So release 1.2 has no final layout in the
-repository: its sign-off, its own checks on the layout, its views
-(`views/1.2`), IR report and layout picture have not run, and it is not
-signed off. What did run on release 1.2:
+![Final layout of release 1.2 (run 018, closing round)](doc/layout-1.2.png)
 
-- `signoff run signoff/fse_hash.toml --only lock,design,bench,coverage,mutants`:
-  5 of 5 passed (throughput 941.7 per 1000, latency 9 cycles, 343 flows of
-  one service at the first `FULL`, line, branch and mutant coverage 100%);
-- `make hash-rank hash-rank-bad hash-service hash-service-bad` (in CI):
-  the service run passes with 331 to 381 flows at 8 stash entries and 289 to
-  353 at 2, and fails with release 1.1's matrices (59 to 112);
-- `make hash-ci-flow hash-ci-early hash-ci-floorplan` (in CI) on the
-  placed database of a CI build;
-- `make coupling` and `make check-scan-en` on the routed database before
-  the timing ECO, which fail there as expected (one buffer drives all 4,652
-  `SE` pins until the shift round builds the tree), and their failing
-  cases.
+Run 018 (`runs/018-hash-run.rst`) is the new run, in a development build folder on
+12 threads, over two sessions. Its flow reached GDS before the timing ECO
+(setup +0.35 ps in the flow's own report, 0 routing violations). The
+functional round at the bound and the shift round (`scan_en` and
+`test_mode` trees, hold with `scan_en` free) each routed clean once the
+flops whose pins lost their access points were routed with them from the
+start; an in-round retry after DRT-1231 had left 194 violations. The
+two-round layout missed func setup at SS by 16.1 ps (3 insert engine row
+registers) and the slew limit on one net of 73 loads, because the nets
+that the functional round changed came out about 30 ps slower once routed.
+A closing round (`flow/eco_close.tcl`, flow variant `closure`) repaired
+slew, setup with 20 ps of margin and hold at the bound on the routed
+layout (151 cells resized, 1 buffer, 399 nets routed again, 0 routing
+violations), and its layout is release 1.2's final one.
 
-Not done for release 1.2:
-- the end of the shift round, the final report and GDS, and on that layout
-  the sign-off, views, abstract checks, coupling and `scan_en` checks, IR
-  report, scan flush, four-state, SLVT and floorplan checks, the bench on
-  the final netlist, and the power and integration figures;
-- the release run of all three releases from an empty build folder, which
-  now runs release 1.2's flow beside release 1.0's; this session rebuilt
-  release 1.0 to its timing ECO from 60dbbfb (the restored coupling check
-  passes on it) but not release 1.1;
-- the capture cycle has no mode of its own (the shift mode times the same
-  register paths and the `SE` pins); the design review's rows 23, 34 and
-  35 stay open.
+Its sign-off, `signoff run signoff/fse_hash.toml -j 6 --record` on the
+closing round's layout, reads `SIGNOFF PASS fse-hash: 29 passed; not
+applicable: frozen, antenna, levels, faults, record`, with the func, shift
+and capture modes at SS, TT and FF. Release 1.2's own checks on that
+layout passed: views (committed as `views/1.2`), both abstract checks,
+coupling, `scan_en` timing with its two failing cases, IR report, scan
+flush, four-state reset check, SLVT, the floorplan check on the floorplan,
+placed and routed databases, the rank test and service runs with their
+failing cases, and the patched bench on the final netlist (12 of 12 runs,
+941.7 per 1000, 9 cycles), which fails as it must with the
+`m_axis_tuser` driver cut. Those figures come from the
+build of run 018 with the inputs of commit 48dbd3e; the commits after it
+change only documents, run records, `views/1.2` and the layout pictures.
+`signoff run signoff/fse_hash.toml --release` on that build, from a
+checkout of 8e1ed3c beside the locked limits, reads `SIGNOFF PASS fse-hash:
+30 passed; not applicable: frozen, antenna, levels, faults` (lock 1 of 1,
+record 22 of 22, rebuilt 4 of 4). The release run of all three releases
+from an empty build folder (`make signoff`) has not been made: it would
+take about eight hours.
 
-## Deferred: crosstalk bound and capture mode
+### Release 1.2 targets
+
+Figures from run 018's closing round (inputs of commit 48dbd3e,
+`runs/018-hash-run.rst`).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| clock | 943 ps at SS | worst setup slack +11.3 ps (func, SS), +165.3 ps at TT, +230.9 ps at FF | sign-off slack |
+| hold | 0 ps at every corner | +11.3 ps at FF in every mode (func, shift, capture) | sign-off slack |
+| throughput | at least 937.5 per 1000 with one INSERT per 256 headers | 941.7 per 1000 (RTL); 952.4 with one DELETE per 256 added | sign-off bench |
+| decision latency | at most 10 cycles | 9 cycles, worst over every run (RTL) | sign-off bench |
+| one service's flows | at least 200 at the first `FULL` | 343 in the sign-off's service run; 331 to 381 (8 stash entries) and 289 to 353 (2) over six seeds | sign-off goals, `make hash-service` |
+| throughput and latency on the final netlist | as above | 941.7 per 1000, 9 cycles; 12 of 12 runs of the patched bench pass on the closing round's netlist; 24 of 24 gate-level runs in the sign-off | `make hash-check-bench-netlist`, sign-off gatesim |
+| cells | at most 58,000 | 30,101 synthesised (27,913 logic cells), 36,976 in the layout | sign-off size, `make hash-check-slvt` |
+| outline | die fixed at the freeze, 22,600 to 22,610 um2 | 183.600 x 123.120 um, 22,605 um2 | sign-off goals, floorplan check |
+| SLVT share | at most 28% | 1,548 of 36,976 cells, 4.2% | `make hash-check-slvt` |
+| power | peak workload | 38.354 mW (SRAM 20.700 of it estimated) | sign-off power |
+| static IR drop | at most 2.4% at peak | 1.08% VDD, 0.92% VSS | sign-off ir |
+| IR at 1.25 times peak | at most 3% | 1.26% VDD, 1.11% VSS at the stated bump phase | `make hash-ir-report` |
+| DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | sign-off |
+| clock | skew and slew | skew 93 ps, latency 404 ps, clock-pin slew 53.1 ps at TT (limit 60) | sign-off clocks |
+| reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF; 0 block shapes on them in the routed layout | `make hash-check-lef`, `hash-check-lef-committed`, `hash-check-floorplan` |
+| reserved-track coupling | setup and hold met with the bus at the bound (2 late, 0 early) | func setup +1.6 ps (SS), +227.9 ps (FF); func hold +34.3 ps (SS), +10.0 ps (FF); shift hold +34.3 ps (SS), +10.0 ps (FF), 14,978 shift endpoints | `make hash-coupling` |
+| `scan_en` | 0 to 3 ns tester budget to every `SE` pin | hold +31.3 ps at FF at the bound, +32.3 ps as extracted; 4,652 `SE` pins reached through 89 buffers, no other load | `make hash-check-scan-en` |
+| scan | eight balanced chains | 578 to 579 flops each (4,630), flushed | `make hash-check-scan` |
+
+Open for release 1.2:
+- no `make signoff` has rebuilt the three releases from an empty build
+  folder; run 018's stages were built in one build folder over two
+  sessions, and its shift and closing rounds were started by hand with the
+  committed rules (`runs/018-hash-run.rst`);
+- setup at the bound reads +1.6 ps at SS with OpenSTA's whole
+  reconvergence credit on the shared clock path, which design review row 23
+  finds optimistic for setup; that row stays open, as the crosstalk bound
+  of the block's own coupling does;
+- a retry inside an ECO round after DRT-1231 continues from the stopped
+  router's database and left 194 violations in run 018; the rounds route
+  the two flops concerned from the start instead, and the retry stays only
+  as a fallback that the routing check now stops;
+- the top level's timing has not been run with release 1.2's models, whose
+  clock-to-output of `m_axis_tvalid` rose by up to 69.8 ps at SS
+  (`doc/integration.rst`, Release 1.2).
+
+## Deferred: crosstalk bound
 
 The block's own crosstalk at a bound (every coupling capacitance of the
-block and the bus grounded at 2 on late paths and 0 on early ones) and a
-capture mode of its own were begun as an ECO on release 1.1's database and
-are deferred; they are not a release. Their files stay in the tree, outside
-`make signoff` and CI: `mk/flow_eco_xtalk.mk`, `mk/xtalk.mk`,
-`mk/xtalk_coupling.mk`, `flow/xtalk_*.tcl`, `scripts/xtalk_*`,
-`scripts/spef_double_coupling.sh`, `signoff/fse_xtalk.toml` and
-`constraints/fse_capture.sdc`. They run as committed at 60dbbfb (run
+block and the bus grounded at 2 on late paths and 0 on early ones) was
+begun, with a capture mode, as an ECO on release 1.1's database and is
+deferred; it is not a release. Release 1.2 signs off the capture mode with
+its own copy of `constraints/fse_capture.sdc`. The deferred work's files
+stay in the tree, outside `make signoff` and CI: `mk/flow_eco_xtalk.mk`,
+`mk/xtalk.mk`, `mk/xtalk_coupling.mk`, `flow/xtalk_*.tcl`,
+`scripts/xtalk_*`, `scripts/spef_double_coupling.sh` and
+`signoff/fse_xtalk.toml`. They run as committed at 60dbbfb (run
 records 015 to 017); since then only their comments, the folders of their
 views and pictures (`views/xtalk`, `doc/*-xtalk.png`) and the capture
 mode's SRAM check derate have changed. What they found stands in
@@ -344,7 +387,7 @@ Their ECO did not reach a routed database (run 016).
 | `models/` | behavioural models of the four SRAM and register-file macros |
 | `tb/` | self-checking testbench and reference model |
 | `model/` | Murphi models of the table-update protocol (`make model`) |
-| `constraints/` | SDC by mode (`func`, `shift`; `capture` of the deferred work); release 1.2's are patched in its copy |
+| `constraints/` | SDC by mode (`func`, `shift`, `capture`); releases 1.0 and 1.1 sign off `func` and `shift`, and release 1.2's three are patched in its copy |
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
@@ -378,16 +421,21 @@ cases (`make hash-rank hash-rank-bad hash-service hash-service-bad`) and
 and then, in the copy, the flow through global placement with its own
 checks and their failing case (`make hash-ci-flow`), the early sign-off on
 the placed database (`make hash-ci-early`) and the floorplan check (`make
-hash-ci-floorplan`). From a clean clone with an empty HOME it passed 8 of 8
-steps on c07ab89 and on f764ff4; the commits after f764ff4 change only the
-README, the chapters and the run records.
+hash-ci-floorplan`), and the coupling report's failing cases (`make
+coupling-bad`). From a clean clone with an empty HOME it passed 9 of 9
+steps on 48dbd3e; the commits after it change only the README, the
+chapters, the run records, `views/1.2`, `runs/signoff.csv` and the layout
+pictures.
 
 ## Sign-off
 
     make signoff
 
 runs release 1.2's flow in its copy (`make hash-src hash`) from the start,
-beside release 1.0's, since neither reads the other's stages. Release 1.0's
+beside release 1.0's, since neither reads the other's stages. Release 1.2's
+`make hash` runs the flow, the two timing rounds and the closing round
+(`mk/flow_eco_close.mk` in the copy), each round failing when its routing
+leaves a violation. Release 1.0's
 flow runs every stage to GDS and the timing ECO (`make final eco`): a
 functional-mode round against the routed database extracted with the top
 level's bus, which first splits any clock leaf whose register clock pins
