@@ -423,9 +423,8 @@ checks and their failing case (`make hash-ci-flow`), the early sign-off on
 the placed database (`make hash-ci-early`) and the floorplan check (`make
 hash-ci-floorplan`), and the coupling report's failing cases (`make
 coupling-bad`). From a clean clone with an empty HOME it passed 9 of 9
-steps on 48dbd3e; the commits after it change only the README, the
-chapters, the run records, `views/1.2`, `runs/signoff.csv` and the layout
-pictures.
+steps on 48dbd3e and on 2229893; the commits after 2229893 change only the
+README.
 
 ## Sign-off
 
