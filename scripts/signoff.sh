@@ -5,9 +5,13 @@
 # a patched copy of the tree; every step runs, and the count of failed steps
 # ends it
 cd "$(dirname "$0")/.."
-steps=build/signoff-steps
-rm -rf $steps
+# Each invocation keeps its own record, named by its start (UTC), so that a
+# run that one session cannot hold, continued by the next invocation from
+# the stages already built, keeps what each invocation built and when.
+started=$(date +%s)
+steps=build/signoff-steps/$(date -u -d @$started +%Y%m%d-%H%M%S)
 mkdir -p $steps
+ln -sfn "$(basename $steps)" build/signoff-steps/latest
 
 step() {
   name=$1
@@ -148,6 +152,9 @@ for name in flow $release_steps clear $clear_steps hash $hash_steps; do
   fi
 done
 grep -hE '^SIGNOFF' $steps/signoff.log $steps/clear-signoff.log $steps/hash-signoff.log 2>/dev/null
+
+# the flow's stages that this invocation built, with the tool's own times
+python3 scripts/stage_times.py $started build/flow/logs build/hash/build/flow/logs | tee $steps/stages.txt
 
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
