@@ -444,8 +444,8 @@ Not analysed, and estimates
   own in releases 1.0 and 1.1. Their shift mode times the same register
   paths, because the kit's scan flip-flops check D and SI whatever SE is.
   ``scan_en`` is a constant in every mode of releases 1.0 and 1.1. Release
-  1.2 times it as a tester input of the shift mode, and signs off the
-  capture mode as well.
+  1.2 times it as a tester input of the shift mode, and its sign-off
+  configuration has the capture mode as well.
 
 Open items
 ----------
@@ -504,7 +504,10 @@ Release 1.2
 
 Release 1.2 is a new layout of the same block: new flow indices (chapter
 Interface, Hashes), ``scan_en`` timed in the shift mode, and the SRAM checks
-derated by 10%. Its ports, pins, outline, macro places, power grid and
+derated by 10%. Its views come from a development build that reads
+``SIGNOFF PASS``; the release is signed off only once the release run, one
+``make signoff`` from a clean checkout with an empty build folder, reads the
+same, and views that it builds differently replace these. Its ports, pins, outline, macro places, power grid and
 reserved tracks are release 1.0's, as the floorplan and its check hold
 them; its cells, clock tree and routing are new. Its views are in
 ``views/1.2`` (``make hash-views``, ``make hash-views-commit``), built from

@@ -36,18 +36,28 @@ and the hand-off to the top level in `doc/integration.rst`.
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off. Release 1.0 in run 012 (commit
+Releases 1.0 and 1.1 are signed off. Release 1.0 in run 012 (commit
 c542c0b), release 1.1 in run 014 (commit ff2fa84, release bars from
 46f004f): each reads `SIGNOFF PASS`, passes `signoff run --release`, and
-passes every own check on its layout. Release 1.2 in run 018 (inputs of
-commit 48dbd3e, section Release 1.2): `SIGNOFF PASS fse-hash: 29 passed`
-and every own check on its layout, in the build folder of the run, and
-`signoff run signoff/fse_hash.toml --release` on that build from 8e1ed3c
-reads `SIGNOFF PASS fse-hash: 30 passed` (lock 1 of 1, rebuilt 4 of 4,
-record 22 of 22). `signoff/pending` is empty. The
-coupling check was restored since releases 1.0 and 1.1 were signed off; on
-release 1.0's layout, rebuilt from 60dbbfb, the restored check passes, and
-it has not run on release 1.1's, whose rebuild had not finished.
+passes every own check on its layout.
+
+Release 1.2 is not signed off. It reads `SIGNOFF PASS fse-hash: 29 passed`
+and passes every own check on its layout in a development build folder
+(run 018, inputs of commit 48dbd3e, section Release 1.2), and `signoff run
+signoff/fse_hash.toml --release` on that build from 8e1ed3c reads `SIGNOFF
+PASS fse-hash: 30 passed`. The release run that sign-off requires, one
+`make signoff` from a clean checkout with an empty build folder that
+rebuilds the three releases to GDS, ECOs included, and runs the sign-off
+and every own check on them, has not ended; it stands in `signoff/pending`
+under the project's key `release-run:release-1.2`. Run 019
+(`runs/019-release-run.rst`) is that run, from a clean checkout of b6d9889
+with an empty build folder; a later invocation of `make signoff` continues
+it from the stages already built, found by the content of their inputs.
+
+The coupling check was restored since releases 1.0 and 1.1 were signed
+off; on release 1.0's layout, rebuilt from 60dbbfb, the restored check
+passes, and it has not run on release 1.1's layout, whose lines in run 019
+include it.
 
 ### Release 1.0
 
@@ -314,9 +324,10 @@ change only documents, run records, `views/1.2` and the layout pictures.
 `signoff run signoff/fse_hash.toml --release` on that build, from a
 checkout of 8e1ed3c beside the locked limits, reads `SIGNOFF PASS fse-hash:
 30 passed; not applicable: frozen, antenna, levels, faults` (lock 1 of 1,
-record 22 of 22, rebuilt 4 of 4). The release run of all three releases
-from an empty build folder (`make signoff`) has not been made: it would
-take about eight hours.
+record 22 of 22, rebuilt 4 of 4). Those readings are of a development
+build, so release 1.2 is not signed off until the release run of all three
+releases from an empty build folder (`make signoff`, run 019) reads the
+same.
 
 ### Release 1.2 targets
 
@@ -345,9 +356,10 @@ Figures from run 018's closing round (inputs of commit 48dbd3e,
 | scan | eight balanced chains | 578 to 579 flops each (4,630), flushed | `make hash-check-scan` |
 
 Open for release 1.2:
-- no `make signoff` has rebuilt the three releases from an empty build
-  folder; run 018's stages were built in one build folder over two
-  sessions, and its shift and closing rounds were started by hand with the
+- release 1.2 is not signed off: the release run (run 019, `make signoff`
+  from a clean checkout with an empty build folder) has not ended, and run
+  018's stages were built in one development build folder over two
+  sessions, its shift and closing rounds started by hand with the
   committed rules (`runs/018-hash-run.rst`);
 - setup at the bound reads +1.6 ps at SS with OpenSTA's whole
   reconvergence credit on the shared clock path, which design review row 23
@@ -476,7 +488,11 @@ The committed views in `views/`, `views/1.1/` and `views/1.2/` must equal
 those just built, so after a change to a layout they are renewed with `make
 views views-commit`, `make clear-views clear-views-commit` or `make
 hash-views hash-views-commit` and committed before the sign-off. Every step
-runs, and the count of failed steps ends it. A flow stage restarts only
+runs, and the count of failed steps ends it. Each invocation keeps its
+record in `build/signoff-steps/START` (its start in UTC; `latest` links the
+newest): each step's command, log, start, end and result, and
+`stages.txt`, the flow's stages that the invocation built with the tools'
+elapsed times (`scripts/stage_times.py`). A flow stage restarts only
 when the content of its inputs or the thread count changes. The flow runs
 on 12 threads (`FLOW_THREADS`), a pinned count because detailed routing may
 differ with it.
