@@ -293,20 +293,15 @@ release.
 
 ![Final layout of release 1.2 (run 018, closing round)](doc/layout-1.2.png)
 
-Run 018 (`runs/018-hash-run.rst`) is the new run, in a development build folder on
-12 threads, over two sessions. Its flow reached GDS before the timing ECO
-(setup +0.35 ps in the flow's own report, 0 routing violations). The
-functional round at the bound and the shift round (`scan_en` and
-`test_mode` trees, hold with `scan_en` free) each routed clean once the
-flops whose pins lost their access points were routed with them from the
-start; an in-round retry after DRT-1231 had left 194 violations. The
-two-round layout missed func setup at SS by 16.1 ps (3 insert engine row
-registers) and the slew limit on one net of 73 loads, because the nets
-that the functional round changed came out about 30 ps slower once routed.
-A closing round (`flow/eco_close.tcl`, flow variant `closure`) repaired
-slew, setup with 20 ps of margin and hold at the bound on the routed
-layout (151 cells resized, 1 buffer, 399 nets routed again, 0 routing
-violations), and its layout is release 1.2's final one.
+Run 018 (`runs/018-hash-run.rst`) built release 1.2's layout on 12
+threads in a development build folder, over two sessions: the flow to GDS,
+the functional round at the bound, the shift round (`scan_en` and
+`test_mode` trees, hold with `scan_en` free) and the closing round
+(`flow/eco_close.tcl`, flow variant `closure`), which repairs slew, setup
+with 20 ps of margin and hold at the bound on the routed layout of the two
+rounds and routes only the nets that it changes. Each round fails when its
+routing leaves a violation. The closing round's layout is release 1.2's
+final one.
 
 Its sign-off, `signoff run signoff/fse_hash.toml -j 6 --record` on the
 closing round's layout, reads `SIGNOFF PASS fse-hash: 29 passed; not
@@ -320,7 +315,8 @@ failing cases, and the patched bench on the final netlist (12 of 12 runs,
 941.7 per 1000, 9 cycles), which fails as it must with the
 `m_axis_tuser` driver cut. Those figures come from the
 build of run 018 with the inputs of commit 48dbd3e; the commits after it
-change only documents, run records, `views/1.2` and the layout pictures.
+change no input of a stage or check (documents, run records, `views/1.2`,
+the layout pictures, the pending list's row of the project's own key and `make signoff`'s own record).
 `signoff run signoff/fse_hash.toml --release` on that build, from a
 checkout of 8e1ed3c beside the locked limits, reads `SIGNOFF PASS fse-hash:
 30 passed; not applicable: frozen, antenna, levels, faults` (lock 1 of 1,
