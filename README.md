@@ -52,7 +52,11 @@ and every own check on them, has not ended; it stands in `signoff/pending`
 under the project's key `release-run:release-1.2`. Run 019
 (`runs/019-release-run.rst`) is that run, from a clean checkout of b6d9889
 with an empty build folder; a later invocation of `make signoff` continues
-it from the stages already built, found by the content of their inputs.
+it from the stages already built, found by the content of their inputs. By
+05:00 UTC on 27 December its first invocation had built both flows to GDS
+with 0 routing violations, each database identical to that of the build
+that the released figures come from, and was inside the timing rounds; no
+check or sign-off step of run 019 had run yet.
 
 The coupling check was restored since releases 1.0 and 1.1 were signed
 off; on release 1.0's layout, rebuilt from 60dbbfb, the restored check
@@ -431,8 +435,8 @@ checks and their failing case (`make hash-ci-flow`), the early sign-off on
 the placed database (`make hash-ci-early`) and the floorplan check (`make
 hash-ci-floorplan`), and the coupling report's failing cases (`make
 coupling-bad`). From a clean clone with an empty HOME it passed 9 of 9
-steps on 48dbd3e and on 2229893; the commits after 2229893 change only the
-README.
+steps on 48dbd3e, on 2229893 and on 05ccd9b; the commits after 05ccd9b
+change only the README and the run records.
 
 ## Sign-off
 
