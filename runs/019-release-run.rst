@@ -108,7 +108,20 @@ release 1.0, ``6_final.odb``, ``.v``    identical
 release 1.0, ECO ``7_1_coupling.odb``   identical
 release 1.2, ``5_2_route.odb``          identical
 release 1.2, ``6_final.odb``, ``.v``    identical
+release 1.0, ECO ``6_final.odb``, ``.v``  identical
+release 1.2, ``7_1_coupling.odb``       differs: 445 nets routed again, 441 in
+                                        run 018
 ======================================  ==========================================
+
+Release 1.2's functional round does not repeat run 018's. Its stamp (the
+checksum of the round's inputs) equals run 018's, and its log is run 018's
+line for line up to the count of nets that it routes again: 445 here, 441
+in run 018; its routing then ended with 0 violations (3,899 after the first
+iteration, 3,882 in run 018). The cause, an input that the stamp leaves out
+or a difference inside the round, has not been found yet. Release 1.2's
+layout from this run will therefore differ from run 018's from this round
+on, and its views, ``runs/signoff.csv`` and the README's figures must
+follow this run once it ends.
 
 Release 1.0's layout is compared with run 012's by the sign-off's
 ``rebuilt`` check, which this run has not reached. Files that carry a date
@@ -117,12 +130,15 @@ Release 1.0's layout is compared with run 012's by the sign-off's
 Where the invocation stood at the landing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 05:00 UTC both flows had reached GDS with 0 routing violations, release
-1.0's functional round was written, and release 1.0's shift round and
-release 1.2's functional round were routing. No check or sign-off step had
-started: release 1.0's lines start when its shift round ends, release 1.1's
-ECO after them, and release 1.2's lines once release 1.1's and release
-1.2's rounds have ended. The invocation goes on until the session ends.
+At 05:15 UTC release 1.0's ECO layout was written (04:57, identical to the
+reference), and release 1.0's lines were running: views, both abstract
+checks, the coupling check (``COUPLING PASS``), the floorplan, IR, scan,
+four-state and SLVT checks had passed, and its netlist bench and sign-off
+were running. Release 1.2's functional round was written and its shift
+round routing. Release 1.1's ECO starts when release 1.0's lines end, and
+release 1.2's lines once release 1.1's lines and release 1.2's rounds have
+ended. The invocation goes on until the session ends; its own steps'
+records are in ``build/signoff-steps/20261226-233532``.
 
 Continuing
 ~~~~~~~~~~

@@ -55,8 +55,11 @@ with an empty build folder; a later invocation of `make signoff` continues
 it from the stages already built, found by the content of their inputs. By
 05:00 UTC on 27 December its first invocation had built both flows to GDS
 with 0 routing violations, each database identical to that of the build
-that the released figures come from, and was inside the timing rounds; no
-check or sign-off step of run 019 had run yet.
+that the released figures come from, and release 1.0's ECO layout
+(identical too), whose own checks were passing; release 1.2's functional
+round did not repeat run 018's (445 nets routed again against 441, with
+the same inputs by their stamps, cause not yet found), so release 1.2's
+layout and figures will follow run 019 once it ends.
 
 The coupling check was restored since releases 1.0 and 1.1 were signed
 off; on release 1.0's layout, rebuilt from 60dbbfb, the restored check
