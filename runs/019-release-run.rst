@@ -100,18 +100,17 @@ checksum, with a log that differs from run 018's only in run times, and the
 DEF and the route guides written from both databases are byte-identical;
 its detailed route and every later stage gave run 018's checksums again.
 
-======================================  ==========================================
-Database or netlist                     Against the reference build
-======================================  ==========================================
-release 1.0, ``5_route.odb``            identical
-release 1.0, ``6_final.odb``, ``.v``    identical
-release 1.0, ECO ``7_1_coupling.odb``   identical
-release 1.2, ``5_2_route.odb``          identical
-release 1.2, ``6_final.odb``, ``.v``    identical
-release 1.0, ECO ``6_final.odb``, ``.v``  identical
-release 1.2, ``7_1_coupling.odb``       differs: 445 nets routed again, 441 in
-                                        run 018
-======================================  ==========================================
+============================================  ================================================
+Database or netlist                           Against the reference build
+============================================  ================================================
+release 1.0, ``5_route.odb``                  identical
+release 1.0, ``6_final.odb``, ``.v``          identical
+release 1.0, ECO ``7_1_coupling.odb``         identical
+release 1.0, ECO ``6_final.odb``, ``.v``      identical
+release 1.2, ``5_2_route.odb``                identical
+release 1.2, ``6_final.odb``, ``.v``          identical
+release 1.2, ECO ``7_1_coupling.odb``         differs: 445 nets routed again, 441 in run 018
+============================================  ================================================
 
 Release 1.2's functional round does not repeat run 018's. Its stamp (the
 checksum of the round's inputs) equals run 018's, and its log is run 018's
