@@ -132,8 +132,11 @@ Where the invocation stood at the landing
 At 05:15 UTC release 1.0's ECO layout was written (04:57, identical to the
 reference), and release 1.0's lines were running: views, both abstract
 checks, the coupling check (``COUPLING PASS``), the floorplan, IR, scan,
-four-state and SLVT checks had passed, and its netlist bench and sign-off
-were running. Release 1.2's functional round was written and its shift
+four-state and SLVT checks had passed, and its netlist bench was running.
+By 05:23 release 1.0's sign-off read ``SIGNOFF PASS fse: 29 passed; not
+applicable: frozen, antenna, levels, faults, record``, with run 012's
+figures (setup +12.8 ps, hold +11.7 ps, 37.903 mW, 27,570 synthesised
+cells), and release 1.1's ECO had started. Release 1.2's functional round was written and its shift
 round routing. Release 1.1's ECO starts when release 1.0's lines end, and
 release 1.2's lines once release 1.1's lines and release 1.2's rounds have
 ended. The invocation goes on until the session ends; its own steps'

@@ -56,7 +56,9 @@ it from the stages already built, found by the content of their inputs. By
 05:00 UTC on 27 December its first invocation had built both flows to GDS
 with 0 routing violations, each database identical to that of the build
 that the released figures come from, and release 1.0's ECO layout
-(identical too), whose own checks were passing; release 1.2's functional
+(identical too), whose sign-off read `SIGNOFF PASS fse: 29 passed` with
+run 012's figures and whose own checks had passed but the netlist bench,
+still running; release 1.2's functional
 round did not repeat run 018's (445 nets routed again against 441, with
 the same inputs by their stamps, cause not yet found), so release 1.2's
 layout and figures will follow run 019 once it ends.
