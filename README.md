@@ -53,15 +53,14 @@ under the project's key `release-run:release-1.2`. Run 019
 (`runs/019-release-run.rst`) is that run, from a clean checkout of b6d9889
 with an empty build folder; a later invocation of `make signoff` continues
 it from the stages already built, found by the content of their inputs. By
-05:00 UTC on 27 December its first invocation had built both flows to GDS
-with 0 routing violations, each database identical to that of the build
-that the released figures come from, and release 1.0's ECO layout
-(identical too), whose sign-off read `SIGNOFF PASS fse: 29 passed` with
-run 012's figures and whose own checks had passed but the netlist bench,
-still running; release 1.2's functional
-round did not repeat run 018's (445 nets routed again against 441, with
-the same inputs by their stamps, cause not yet found), so release 1.2's
-layout and figures will follow run 019 once it ends.
+05:23 UTC on 27 December its first invocation had built both flows to GDS
+with 0 routing violations and release 1.0's ECO layout, each database
+identical to that of the build that the released figures come from.
+Release 1.0's sign-off in run 019 read `SIGNOFF PASS fse: 29 passed` with
+run 012's figures, and its own checks had passed but the netlist bench,
+still running. Release 1.2's functional round did not repeat run 018's
+(445 nets routed again against 441, with the same inputs by their stamps,
+cause not yet found), so release 1.2's layout and figures will follow run 019 once it ends.
 
 The coupling check was restored since releases 1.0 and 1.1 were signed
 off; on release 1.0's layout, rebuilt from 60dbbfb, the restored check
