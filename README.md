@@ -48,19 +48,9 @@ signoff/fse_hash.toml --release` on that build from 8e1ed3c reads `SIGNOFF
 PASS fse-hash: 30 passed`. The release run that sign-off requires, one
 `make signoff` from a clean checkout with an empty build folder that
 rebuilds the three releases to GDS, ECOs included, and runs the sign-off
-and every own check on them, has not ended; it stands in `signoff/pending`
-under the project's key `release-run:release-1.2`. Run 019
-(`runs/019-release-run.rst`) is that run, from a clean checkout of b6d9889
-with an empty build folder; a later invocation of `make signoff` continues
-it from the stages already built, found by the content of their inputs. By
-05:23 UTC on 27 December its first invocation had built both flows to GDS
-with 0 routing violations and release 1.0's ECO layout, each database
-identical to that of the build that the released figures come from.
-Release 1.0's sign-off in run 019 read `SIGNOFF PASS fse: 29 passed` with
-run 012's figures, and its own checks had passed but the netlist bench,
-still running. Release 1.2's functional round did not repeat run 018's
-(445 nets routed again against 441, with the same inputs by their stamps,
-cause not yet found), so release 1.2's layout and figures will follow run 019 once it ends.
+and every own check on them, is run 019 (`runs/019-release-run.rst`); it
+has not ended, and it stands in `signoff/pending` under the key
+`release-run-1.2`.
 
 The coupling check was restored since releases 1.0 and 1.1 were signed
 off; on release 1.0's layout, rebuilt from 60dbbfb, the restored check
@@ -382,12 +372,12 @@ Open for release 1.2:
 The block's own crosstalk at a bound (every coupling capacitance of the
 block and the bus grounded at 2 on late paths and 0 on early ones) was
 begun, with a capture mode, as an ECO on release 1.1's database and is
-deferred; it is not a release. Release 1.2 signs off the capture mode with
-its own copy of `constraints/fse_capture.sdc`. The deferred work's files
-stay in the tree, outside `make signoff` and CI: `mk/flow_eco_xtalk.mk`,
-`mk/xtalk.mk`, `mk/xtalk_coupling.mk`, `flow/xtalk_*.tcl`,
-`scripts/xtalk_*`, `scripts/spef_double_coupling.sh` and
-`signoff/fse_xtalk.toml`. They run as committed at 60dbbfb (run
+deferred; it is not a release. Release 1.2's sign-off configuration has
+the capture mode, with its own copy of `constraints/fse_capture.sdc`. The
+deferred work's files stay in the tree, outside `make signoff` and CI:
+`mk/flow_eco_xtalk.mk`, `mk/xtalk.mk`, `mk/xtalk_coupling.mk`,
+`flow/xtalk_*.tcl`, `scripts/xtalk_*`, `scripts/spef_double_coupling.sh`
+and `signoff/fse_xtalk.toml`. They run as committed at 60dbbfb (run
 records 015 to 017); since then only their comments, the folders of their
 views and pictures (`views/xtalk`, `doc/*-xtalk.png`) and the capture
 mode's SRAM check derate have changed. What they found stands in
