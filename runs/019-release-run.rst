@@ -116,11 +116,33 @@ Release 1.2's functional round does not repeat run 018's. Its stamp (the
 checksum of the round's inputs) equals run 018's, and its log is run 018's
 line for line up to the count of nets that it routes again: 445 here, 441
 in run 018; its routing then ended with 0 violations (3,899 after the first
-iteration, 3,882 in run 018). The cause, an input that the stamp leaves out
-or a difference inside the round, has not been found yet. Release 1.2's
-layout from this run will therefore differ from run 018's from this round
-on, and its views, ``runs/signoff.csv`` and the README's figures must
-follow this run once it ends.
+iteration, 3,882 in run 018). Its input database and both bus extractions
+(``bus_2.spef``, ``bus_0.spef``) are run 018's but for the SPEF date line,
+and the round's cells, their places and their connections, dumped from
+both ``7_1_coupling.odb``, are the same; only the set of nets whose wires
+the round took differs.
+
+The cause is in the patched copy's ``mk/flow_eco_access.mk``. It adds the
+shift round's flop ``u_insert_engine.held_valid0`` to ``ECO_ACCESS_INSTS``
+as a target-specific variable of the shift round's database
+(``6_1_fill.odb: ECO_ACCESS_INSTS += ...``). GNU make passes a
+target-specific value on to every prerequisite that it builds for that
+target, so when the functional round is built on the way to the shift
+round, as in this run, it routes that flop's nets again too (the 4 nets
+that the round did not already take); in run 018 the functional round was
+built before that line existed and was not built again after it. A
+three-rule makefile shows the same with GNU Make 4.4.1 (``final: V += b``
+gives ``mid`` the value ``a b`` when ``make final`` builds it, and ``a``
+when ``make mid`` does). The comment of run record 018 that the
+functional round's inputs "stay as they were" holds only for a round built
+on its own. ``make signoff`` and ``make hash`` from an empty build folder
+always build the functional round as a prerequisite of the shift round,
+so this run's 445 is what the committed rules give; release 1.2's layout
+from this run therefore differs from run 018's from this round on, and
+its views, ``runs/signoff.csv`` and the README's figures follow this run.
+A ``private`` qualifier on that variable would make the round's result
+independent of the goal, but it changes release 1.2's layout and is not
+part of this run.
 
 Release 1.0's layout is compared with run 012's by the sign-off's
 ``rebuilt`` check, which this run has not reached. Files that carry a date
