@@ -49,11 +49,11 @@ fse-hash,core_area_um2,21298.5
 fse-hash,die_area_um2,22604.8
 fse-hash,excepted_endpoints,4
 fse-hash,exceptions,8
-fse-hash,hold_slack_ns,0.011273
+fse-hash,hold_slack_ns,0.011287
 fse-hash,max_delays_ns,0.943
 fse-hash,period_ns,0.943
-fse-hash,power_mw,38.3537
-fse-hash,setup_slack_ns,0.011267
+fse-hash,power_mw,38.3534
+fse-hash,setup_slack_ns,0.011105
 fse-hash,synth_cells,30101
 fse-hash,timed_endpoints,35627
-fse-hash,wire_length_um,250790
+fse-hash,wire_length_um,250785
