@@ -9,7 +9,8 @@ it on every third M7 track. Release 1.0 is signed off (run 012), and what
 no check judges is listed under Open items. Release 1.1, which adds the
 counter clear as an ECO on release 1.0's layout and is signed off in run
 014, is described under Release 1.1, and release 1.2, a new layout with
-new flow indices and restored timing checks, under Release 1.2.
+new flow indices and restored timing checks, signed off in run 019, under
+Release 1.2.
 
 Placement
 ---------
@@ -504,12 +505,11 @@ Release 1.2
 
 Release 1.2 is a new layout of the same block: new flow indices (chapter
 Interface, Hashes), ``scan_en`` timed in the shift mode, and the SRAM checks
-derated by 10%. Its views come from a development build that reads
-``SIGNOFF PASS``; the release is signed off only once the release run, one
-``make signoff`` from a clean checkout with an empty build folder, reads the
-same, and views that it builds differently replace these. Its ports, pins, outline, macro places, power grid and
-reserved tracks are release 1.0's, as the floorplan and its check hold
-them; its cells, clock tree and routing are new. Its views are in
+derated by 10%. It is signed off in run 019, the release run, one ``make
+signoff`` from a clean checkout with an empty build folder, which reads
+``SIGNOFF PASS`` for the three releases; its views are that run's. Its
+ports, pins, outline, macro places, power grid and reserved tracks are
+release 1.0's, as the floorplan and its check hold them; its cells, clock tree and routing are new. Its views are in
 ``views/1.2`` (``make hash-views``, ``make hash-views-commit``), built from
 ``build/hash/build/flow/results/asap7/fse/closure/6_final.*``, and its IR report
 is ``make hash-ir-report``. Its constraints are those of the patched copy,
@@ -534,8 +534,10 @@ top level:
   its hold requirement fell by 92.0 ps. At FF the largest change is 54.4
   ps (``m_axis_tvalid``). The largest setup requirement of any input stays
   at ``s_axis_tvalid`` (76.5 ps at SS, 21.5 ps at FF) and the largest hold
-  requirement moves by under 1 ps (244.0 ps at SS, 143.8 ps at FF). The
-  top level's timing must be run again with release 1.2's models.
+  requirement moves by under 1 ps (244.0 ps at SS, 143.8 ps at FF). These figures
+  are those of the release run's models (run 019), which differ from the
+  development build's (run 018) by at most 0.6 ps at SS and 0.3 ps at FF.
+  The top level's timing must be run again with release 1.2's models.
 * The integration constraints, budgets, clocks, reset and power rules are
   release 1.0's. ``scan_en`` has the tester's budget (section Scan). The
   scan chains hold 579 flops each (chains 0 to 5) and 578 (chains 6 and

@@ -109,7 +109,10 @@ release 1.0, ECO ``7_1_coupling.odb``         identical
 release 1.0, ECO ``6_final.odb``, ``.v``      identical
 release 1.2, ``5_2_route.odb``                identical
 release 1.2, ``6_final.odb``, ``.v``          identical
+release 1.1, ECO ``7_0_patch.odb``            identical
+release 1.1, ECO ``7_1_coupling.odb``         identical
 release 1.2, ECO ``7_1_coupling.odb``         differs: 445 nets routed again, 441 in run 018
+release 1.2, ECO and closure ``6_final.odb``  differ, following the functional round
 ============================================  ================================================
 
 Release 1.2's functional round does not repeat run 018's. Its stamp (the
@@ -144,12 +147,15 @@ A ``private`` qualifier on that variable would make the round's result
 independent of the goal, but it changes release 1.2's layout and is not
 part of this run.
 
-Release 1.0's layout is compared with run 012's by the sign-off's
-``rebuilt`` check, which this run has not reached. Files that carry a date
-(GDS, SPEF) are not compared by checksum.
+The reference build of release 1.1 stopped after its functional round, so
+release 1.1's shift round has no database to compare with; releases 1.0
+and 1.1 are compared with runs 012 and 014 by the sign-off's ``rebuilt``
+check (the committed views against those just built) and by ``record``
+(the main figures against ``runs/signoff.csv``), below. Files that carry a
+date (GDS, SPEF) are not compared by checksum.
 
-Where the invocation stood at the landing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Where the first invocation stood when the session ended
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At 05:15 UTC release 1.0's ECO layout was written (04:57, identical to the
 reference), and release 1.0's lines were running: views, both abstract
@@ -164,13 +170,115 @@ release 1.2's lines once release 1.1's lines and release 1.2's rounds have
 ended. The invocation goes on until the session ends; its own steps'
 records are in ``build/signoff-steps/20261226-233532``.
 
-Continuing
-~~~~~~~~~~
+Second invocation
+-----------------
 
-The next invocation is ``SIGNOFF_ARGS=--record make signoff`` from a new
-clean checkout of main with ``build`` linked to the same folder. Its flow
-steps find the finished stages by content and build the rest; every check
-and sign-off step runs again, since they are not stamped. A stage that this
-invocation was running when the session ended has no database of its own
-and starts again from its beginning. Its record will stand in this file as
-the second invocation.
+A clean clone of commit a38e36d, with ``build`` linked to the same folder,
+``SIGNOFF_ARGS=--record make signoff`` from 05:53:30 to 09:26 UTC on 27
+December, on 12 threads; record ``build/signoff-steps/20261227-055330``.
+Commit a38e36d differs from b6d9889 only in documents, run records and the
+key of the row in ``signoff/pending``, which no stage reads. The first
+invocation's stages that had not ended (release 1.1's ECO patch stage and
+release 1.2's shift round) had written no database, and make started them
+again; every finished stage was found by its stamp and not built again.
+``vmstat`` read 0% to 20% of the CPU time as stolen.
+
+Stages that this invocation built, from ``stages.txt`` (the flow's own
+elapsed time; the ECO rounds print none):
+
+=======  ================================  ==========  ==========
+Release  Stage (log)                       Ended       Elapsed
+=======  ================================  ==========  ==========
+1.1      1_1_yosys_canonicalize            06:11:27    0:04.32
+1.1      1_2_yosys                         06:12:17    0:49.68
+1.2      7_2_eco (shift round)             06:37:26    -
+1.2      eco 6_report                      06:40:45    3:07.11
+1.2      eco 6_1_merge                     06:41:12    0:08.29
+1.1      7_0_clear_patch                   06:48:13    -
+1.2      7_3_closure (closing round)       07:21:00    -
+1.2      closure 6_report                  07:23:18    2:09.59
+1.2      closure 6_1_merge                 07:23:40    0:06.41
+1.1      7_1_clear_coupling                07:34:19    -
+1.1      7_2_clear_shift                   08:04:45    -
+1.1      6_report                          08:07:09    2:14.99
+1.1      6_1_merge                         08:07:33    0:07.02
+=======  ================================  ==========  ==========
+
+(``stages.txt`` also lists the two logs of the SLVT check's failing case,
+which the checks write beside the flow's.)
+
+Release 1.2's rounds on the functional round's layout of this run:
+
+==============================  ==========================  ==========================
+Round                           Run 018                     Run 019
+==============================  ==========================  ==========================
+shift round, nets routed again  190                         194
+shift round, routing            0 violations                0 violations (1,319, 198,
+                                                            174, 1, 0)
+closing round, before repair    -25.25 ps setup, bound      -25.28 ps
+closing round, after repair     +20.18 ps                   +20.16 ps
+closing round, changes          151 resizes (128 Vt),       135 resizes (112 Vt),
+                                28 pin swaps, 1 clone       28 pin swaps, 1 clone
+closing round, nets routed      399, 0 violations           362, 0 violations
+==============================  ==========================  ==========================
+
+The invocation ended with ``43 passed, 0 failed``: the flows of the three
+releases, every own check with its failing case, and
+
+::
+
+    SIGNOFF PASS fse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS fse-clear: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS fse-hash: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+(``record`` is not applicable because ``--record`` writes the figures
+instead of comparing them). Releases 1.0 and 1.1 wrote ``runs/signoff.csv``
+rows equal to the committed ones; release 1.2's rows changed as below.
+Release 1.1's restored coupling check passed (``COUPLING PASS``; func
+setup at SS +5.5 ps at the bound, +11.5 ps alone; hold at FF +10.9 ps
+func and +9.4 ps shift at the bound).
+
+Release 1.2, run 018 against run 019 (sign-off, own checks):
+
+=======================================  ================  ================
+Reading                                  Run 018           Run 019
+=======================================  ================  ================
+setup, func SS                           +11.3 ps          +11.1 ps
+setup, TT and FF                         +165.3, +230.9    +165.4, +231.0
+hold, FF (every mode)                    +11.3 ps          +11.3 ps
+power                                    38.354 mW         38.353 mW
+wire length                              250,790 um        250,785 um
+cells in the layout                      36,976            36,976
+SLVT                                     1,548 (4.2%)      1,532 (4.1%)
+clock skew, latency, clock-pin slew      93, 404, 53.1 ps  93, 404, 53.0 ps
+coupling, func setup SS, bound / alone   +1.6 / +7.8 ps    +2.0 / +8.2 ps
+coupling, func hold FF, bound            +10.0 ps          +10.5 ps
+coupling, shift hold SS / FF, bound      +34.3 / +10.0 ps  +34.3 / +10.5 ps
+``scan_en`` hold FF, bound / extracted   +31.3 / +32.3 ps  +31.3 / +32.3 ps
+IR at 1.25 x peak, VDD / VSS             1.26% / 1.11%     1.26% / 1.11%
+sign-off IR drop                         1.08%             1.08%
+netlist bench                            12 of 12          12 of 12
+=======================================  ================  ================
+
+After the run
+~~~~~~~~~~~~~
+
+From the run's checkout and build, ``make hash-views-commit`` wrote
+``views/1.2``: the LEF is unchanged and the three Liberty files changed in
+their figures only (the clock-tree latency at SS by +0.15 to +0.26 ps, for
+example), within the 1% that the sign-off's ``rebuilt`` check allows, which
+passed in the run. ``make hash-layout-image`` wrote the pictures; the
+layout picture came out unchanged and the congestion picture changed.
+Those files, the run's ``runs/signoff.csv`` and the empty pending list are
+commit 97ad9af. On the run's build, from a checkout of 97ad9af, ``signoff
+run signoff/NAME.toml --release -j 5`` for the three configurations, side
+by side, read::
+
+    SIGNOFF PASS fse: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS fse-clear: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS fse-hash: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``lock``, ``rebuilt`` (4 of 4 each) and ``record`` (21 of 21, 21 of 21
+and 22 of 22) passing.
+
+Release 1.2 is signed off by this run.

@@ -36,26 +36,21 @@ and the hand-off to the top level in `doc/integration.rst`.
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off. Release 1.0 in run 012 (commit
+Releases 1.0, 1.1 and 1.2 are signed off. Release 1.0 in run 012 (commit
 c542c0b), release 1.1 in run 014 (commit ff2fa84, release bars from
-46f004f): each reads `SIGNOFF PASS`, passes `signoff run --release`, and
-passes every own check on its layout.
-
-Release 1.2 is not signed off. It reads `SIGNOFF PASS fse-hash: 29 passed`
-and passes every own check on its layout in a development build folder
-(run 018, inputs of commit 48dbd3e, section Release 1.2), and `signoff run
-signoff/fse_hash.toml --release` on that build from 8e1ed3c reads `SIGNOFF
-PASS fse-hash: 30 passed`. The release run that sign-off requires, one
-`make signoff` from a clean checkout with an empty build folder that
-rebuilds the three releases to GDS, ECOs included, and runs the sign-off
-and every own check on them, is run 019 (`runs/019-release-run.rst`); it
-has not ended, and it stands in `signoff/pending` under the key
-`release-run-1.2`.
+46f004f), release 1.2 in run 019 (`runs/019-release-run.rst`): each reads
+`SIGNOFF PASS`, passes `signoff run --release`, and passes every own check
+on its layout. Run 019 is the release run of all three releases, one `make
+signoff` from a clean checkout with an empty build folder (b6d9889, two
+invocations, the second from a38e36d, which changes no input of a stage or
+check); it ended with 43 of 43 steps passed and `SIGNOFF PASS` for `fse`,
+`fse-clear` and `fse-hash`, with releases 1.0's and 1.1's figures equal to
+those of their runs, and `signoff run --release` on its build from
+97ad9af passes for all three. `signoff/pending` is empty.
 
 The coupling check was restored since releases 1.0 and 1.1 were signed
-off; on release 1.0's layout, rebuilt from 60dbbfb, the restored check
-passes, and it has not run on release 1.1's layout, whose lines in run 019
-include it.
+off; in run 019 the restored check passes on the layouts of all three
+releases.
 
 ### Release 1.0
 
@@ -289,48 +284,47 @@ by `make hash-views-commit`, and its checks are release 1.0's rules made
 inside the copy (`mk/hash.mk`). The design review's rows 30 to 35 cover the
 release.
 
-![Final layout of release 1.2 (run 018, closing round)](doc/layout-1.2.png)
+![Final layout of release 1.2 (run 019, closing round)](doc/layout-1.2.png)
 
-Run 018 (`runs/018-hash-run.rst`) built release 1.2's layout on 12
-threads in a development build folder, over two sessions: the flow to GDS,
-the functional round at the bound, the shift round (`scan_en` and
-`test_mode` trees, hold with `scan_en` free) and the closing round
-(`flow/eco_close.tcl`, flow variant `closure`), which repairs slew, setup
-with 20 ps of margin and hold at the bound on the routed layout of the two
-rounds and routes only the nets that it changes. Each round fails when its
-routing leaves a violation. The closing round's layout is release 1.2's
-final one.
+Run 019 (`runs/019-release-run.rst`), the release run, built release
+1.2's layout with `make signoff` from a clean checkout with an empty build
+folder, on 12 threads: the flow to GDS, the functional round at the bound,
+the shift round (`scan_en` and `test_mode` trees, hold with `scan_en` free)
+and the closing round (`flow/eco_close.tcl`, flow variant `closure`), which
+repairs slew, setup with 20 ps of margin and hold at the bound on the
+routed layout of the two rounds and routes only the nets that it changes.
+Each round fails when its routing leaves a violation. The closing round's
+layout is release 1.2's final one. Run 018 (`runs/018-hash-run.rst`) made
+the same stages in a development build over two sessions; run 019's
+functional round routes 445 nets again where run 018's
+routed 441 (section Open for release 1.2), so its layout and figures differ
+slightly from run 018's, and `views/1.2`, `runs/signoff.csv` and the
+pictures are run 019's.
 
-Its sign-off, `signoff run signoff/fse_hash.toml -j 6 --record` on the
-closing round's layout, reads `SIGNOFF PASS fse-hash: 29 passed; not
+Its sign-off in run 019, `signoff run signoff/fse_hash.toml -j 6 --record`
+on the closing round's layout, reads `SIGNOFF PASS fse-hash: 29 passed; not
 applicable: frozen, antenna, levels, faults, record`, with the func, shift
-and capture modes at SS, TT and FF. Release 1.2's own checks on that
-layout passed: views (committed as `views/1.2`), both abstract checks,
-coupling, `scan_en` timing with its two failing cases, IR report, scan
-flush, four-state reset check, SLVT, the floorplan check on the floorplan,
-placed and routed databases, the rank test and service runs with their
-failing cases, and the patched bench on the final netlist (12 of 12 runs,
-941.7 per 1000, 9 cycles), which fails as it must with the
-`m_axis_tuser` driver cut. Those figures come from the
-build of run 018 with the inputs of commit 48dbd3e; the commits after it
-change no input of a stage or check (documents, run records, `views/1.2`,
-the layout pictures, the pending list's row of the project's own key and `make signoff`'s own record).
-`signoff run signoff/fse_hash.toml --release` on that build, from a
-checkout of 8e1ed3c beside the locked limits, reads `SIGNOFF PASS fse-hash:
-30 passed; not applicable: frozen, antenna, levels, faults` (lock 1 of 1,
-record 22 of 22, rebuilt 4 of 4). Those readings are of a development
-build, so release 1.2 is not signed off until the release run of all three
-releases from an empty build folder (`make signoff`, run 019) reads the
-same.
+and capture modes at SS, TT and FF. Release 1.2's own checks on that layout
+passed in the same run: views, both abstract checks, coupling, `scan_en`
+timing with its two failing cases, IR report, scan flush, four-state reset
+check, SLVT, the floorplan check on the floorplan, placed and routed
+databases, the rank test and service runs with their failing cases, and the
+patched bench on the final netlist (12 of 12 runs, 941.7 per 1000, 9
+cycles), which fails as it must with the `m_axis_tuser` driver cut. `make
+hash-views-commit` and `make hash-layout-image` then wrote `views/1.2` and
+the pictures from that build (commit 97ad9af), and `signoff run
+signoff/fse_hash.toml --release` on it reads `SIGNOFF PASS fse-hash: 30
+passed; not applicable: frozen, antenna, levels, faults` (lock 1 of 1,
+record 22 of 22, rebuilt 4 of 4).
 
 ### Release 1.2 targets
 
-Figures from run 018's closing round (inputs of commit 48dbd3e,
-`runs/018-hash-run.rst`).
+Figures from run 019's closing round (the release run, stages of commit
+b6d9889, `runs/019-release-run.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clock | 943 ps at SS | worst setup slack +11.3 ps (func, SS), +165.3 ps at TT, +230.9 ps at FF | sign-off slack |
+| clock | 943 ps at SS | worst setup slack +11.1 ps (func, SS), +165.4 ps at TT, +231.0 ps at FF | sign-off slack |
 | hold | 0 ps at every corner | +11.3 ps at FF in every mode (func, shift, capture) | sign-off slack |
 | throughput | at least 937.5 per 1000 with one INSERT per 256 headers | 941.7 per 1000 (RTL); 952.4 with one DELETE per 256 added | sign-off bench |
 | decision latency | at most 10 cycles | 9 cycles, worst over every run (RTL) | sign-off bench |
@@ -338,24 +332,19 @@ Figures from run 018's closing round (inputs of commit 48dbd3e,
 | throughput and latency on the final netlist | as above | 941.7 per 1000, 9 cycles; 12 of 12 runs of the patched bench pass on the closing round's netlist; 24 of 24 gate-level runs in the sign-off | `make hash-check-bench-netlist`, sign-off gatesim |
 | cells | at most 58,000 | 30,101 synthesised (27,913 logic cells), 36,976 in the layout | sign-off size, `make hash-check-slvt` |
 | outline | die fixed at the freeze, 22,600 to 22,610 um2 | 183.600 x 123.120 um, 22,605 um2 | sign-off goals, floorplan check |
-| SLVT share | at most 28% | 1,548 of 36,976 cells, 4.2% | `make hash-check-slvt` |
-| power | peak workload | 38.354 mW (SRAM 20.700 of it estimated) | sign-off power |
+| SLVT share | at most 28% | 1,532 of 36,976 cells, 4.1% | `make hash-check-slvt` |
+| power | peak workload | 38.353 mW (SRAM 20.700 of it estimated) | sign-off power |
 | static IR drop | at most 2.4% at peak | 1.08% VDD, 0.92% VSS | sign-off ir |
 | IR at 1.25 times peak | at most 3% | 1.26% VDD, 1.11% VSS at the stated bump phase | `make hash-ir-report` |
 | DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | sign-off |
-| clock | skew and slew | skew 93 ps, latency 404 ps, clock-pin slew 53.1 ps at TT (limit 60) | sign-off clocks |
+| clock | skew and slew | skew 93 ps, latency 404 ps, clock-pin slew 53.0 ps at TT (limit 60) | sign-off clocks |
 | reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF; 0 block shapes on them in the routed layout | `make hash-check-lef`, `hash-check-lef-committed`, `hash-check-floorplan` |
-| reserved-track coupling | setup and hold met with the bus at the bound (2 late, 0 early) | func setup +1.6 ps (SS), +227.9 ps (FF); func hold +34.3 ps (SS), +10.0 ps (FF); shift hold +34.3 ps (SS), +10.0 ps (FF), 14,978 shift endpoints | `make hash-coupling` |
+| reserved-track coupling | setup and hold met with the bus at the bound (2 late, 0 early) | func setup +2.0 ps (SS), +228.0 ps (FF); func hold +34.3 ps (SS), +10.5 ps (FF); shift hold +34.3 ps (SS), +10.5 ps (FF), 14,978 shift endpoints | `make hash-coupling` |
 | `scan_en` | 0 to 3 ns tester budget to every `SE` pin | hold +31.3 ps at FF at the bound, +32.3 ps as extracted; 4,652 `SE` pins reached through 89 buffers, no other load | `make hash-check-scan-en` |
 | scan | eight balanced chains | 578 to 579 flops each (4,630), flushed | `make hash-check-scan` |
 
 Open for release 1.2:
-- release 1.2 is not signed off: the release run (run 019, `make signoff`
-  from a clean checkout with an empty build folder) has not ended, and run
-  018's stages were built in one development build folder over two
-  sessions, its shift and closing rounds started by hand with the
-  committed rules (`runs/018-hash-run.rst`);
-- setup at the bound reads +1.6 ps at SS with OpenSTA's whole
+- setup at the bound reads +2.0 ps at SS with OpenSTA's whole
   reconvergence credit on the shared clock path, which design review row 23
   finds optimistic for setup; that row stays open, as the crosstalk bound
   of the block's own coupling does;
@@ -363,6 +352,16 @@ Open for release 1.2:
   router's database and left 194 violations in run 018; the rounds route
   the two flops concerned from the start instead, and the retry stays only
   as a fallback that the routing check now stops;
+- the shift round's flop `u_insert_engine.held_valid0` is added to
+  `ECO_ACCESS_INSTS` as a target-specific variable of the shift round's
+  database (`mk/flow_eco_access.mk` in the copy), and GNU make passes it on
+  to the functional round when it builds that round as the shift round's
+  prerequisite, as `make hash` and `make signoff` always do: the functional
+  round then routes that flop's nets again too (445 nets, 441 when built on
+  its own). The committed rules give the same layout from an empty build
+  folder every time, but the round's result depends on the goal; a
+  `private` qualifier would end that and change release 1.2's layout, so it
+  is left for a later release;
 - the top level's timing has not been run with release 1.2's models, whose
   clock-to-output of `m_axis_tvalid` rose by up to 69.8 ps at SS
   (`doc/integration.rst`, Release 1.2).
@@ -429,8 +428,9 @@ checks and their failing case (`make hash-ci-flow`), the early sign-off on
 the placed database (`make hash-ci-early`) and the floorplan check (`make
 hash-ci-floorplan`), and the coupling report's failing cases (`make
 coupling-bad`). From a clean clone with an empty HOME it passed 9 of 9
-steps on 48dbd3e, on 2229893 and on 05ccd9b; the commits after 05ccd9b
-change only the README and the run records.
+steps on 48dbd3e, 2229893, 05ccd9b and 5616b0f; the commits after 5616b0f
+change `views/1.2`'s Liberty, `runs/signoff.csv`, the emptied pending list,
+a picture and documents.
 
 ## Sign-off
 
