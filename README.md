@@ -428,9 +428,8 @@ checks and their failing case (`make hash-ci-flow`), the early sign-off on
 the placed database (`make hash-ci-early`) and the floorplan check (`make
 hash-ci-floorplan`), and the coupling report's failing cases (`make
 coupling-bad`). From a clean clone with an empty HOME it passed 9 of 9
-steps on 48dbd3e, 2229893, 05ccd9b and 5616b0f; the commits after 5616b0f
-change `views/1.2`'s Liberty, `runs/signoff.csv`, the emptied pending list,
-a picture and documents.
+steps on 48dbd3e, 2229893, 05ccd9b, 5616b0f and 04197d4; the commits
+after 04197d4 change only the README.
 
 ## Sign-off
 
