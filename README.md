@@ -42,8 +42,8 @@ c542c0b), release 1.1 in run 014 (commit ff2fa84, release bars from
 `SIGNOFF PASS`, passes `signoff run --release`, and passes every own check
 on its layout. Run 019 is the release run of all three releases, one `make
 signoff` from a clean checkout with an empty build folder (b6d9889, two
-invocations, the second from a38e36d, which changes no input of a stage or
-check); it ended with 43 of 43 steps passed and `SIGNOFF PASS` for `fse`,
+invocations, the second from a38e36d, which changes only documents, run
+records and the key of the pending list's project row); it ended with 43 of 43 steps passed and `SIGNOFF PASS` for `fse`,
 `fse-clear` and `fse-hash`, with releases 1.0's and 1.1's figures equal to
 those of their runs, and `signoff run --release` on its build from
 97ad9af passes for all three. `signoff/pending` is empty.
