@@ -38,7 +38,8 @@ $(HASH_DIR)/design.json: $(HASH_SOURCES)
 # changed.
 HASH_MAKE = $(MAKE) --no-print-directory -C $(HASH_SRC) BUILD=$(HASH_BUILD)
 HASH_FLOW_RESULTS := $(HASH_BUILD)/flow/results/asap7/fse/base
-HASH_RESULTS := $(HASH_BUILD)/flow/results/asap7/fse/closure
+# the closing round's layout with the grid vias mended (mk/grid.mk)
+HASH_RESULTS := $(HASH_BUILD)/flow/results/asap7/fse/closure_grid
 
 # the layout of release 1.2: the flow to GDS and the two timing rounds
 .PHONY: hash

@@ -29,6 +29,8 @@ step function-clear bash -c 'make clear-src clear-tb-bad clear-equiv-reference-c
 # release 1.2: release 1.1's copy with the hash patches, its rank test, the
 # fill of one service's flows on the old matrices, and its function sign-off
 step function-hash bash -c 'make hash-src hash-rank hash-rank-bad hash-service hash-service-bad && signoff run signoff/fse_hash.toml --only lock,design,bench,coverage,mutants --out build/ci/function-hash'
+# the via enclosure check on its hand-made layouts
+step vias-cases make check-vias-cases
 # the coupling report on its hand-made runs and their spoilt copies
 step coupling-report make coupling-bad
 # the flow through global placement, of release 1.2 in its copy

@@ -1,9 +1,9 @@
 #!/bin/bash
-# the flow to GDS, the hand-off views, the project's own checks on the final
-# layout and the full sign-off in every mode, for release 1.0, then for
-# release 1.1's ECO on its final database, and for release 1.2, a new run in
-# a patched copy of the tree; every step runs, and the count of failed steps
-# ends it
+# the flow to GDS with the grid vias mended, the hand-off views, the project's
+# own checks on the final layout and the full sign-off in every mode, for
+# release 1.0, then for release 1.1's ECO on its final database, and for
+# release 1.2, a new run in a patched copy of the tree; every step runs, and
+# the count of failed steps ends it
 cd "$(dirname "$0")/.."
 # Each invocation keeps its own record, named by its start (UTC), so that a
 # run that one session cannot hold, continued by the next invocation from
@@ -46,7 +46,7 @@ if [ "$(cat $steps/flow.result)" != pass ]; then
   tail -n 20 $steps/flow.log
   echo "the flow did not reach GDS"
 fi
-release_steps="cells ir scan xcheck slvt bench-netlist views lef lef-committed coupling floorplan signoff"
+release_steps="cells ir vias scan xcheck slvt bench-netlist views lef lef-committed coupling floorplan signoff"
 if [ "$(cat $steps/flow.result)" = pass ]; then
 
   # Five lines of checks share the cores. Within a line the steps run in turn,
@@ -55,7 +55,8 @@ if [ "$(cat $steps/flow.result)" = pass ]; then
   # timing models with the views just built.
   # the cell models that two lines read are built before they start
   step cells make check-cells
-  (step ir make ir-report ir-report-bad) &
+  (step ir make ir-report ir-report-bad
+   step vias make check-vias check-vias-bad) &
   release="$!"
   (step scan make check-scan check-scan-bad
    step xcheck make check-xcheck check-xcheck-bad
@@ -87,11 +88,12 @@ if [ "$(cat $steps/flow.result)" = pass ]; then
 else
   unrun clear "make final eco did not reach GDS"
 fi
-clear_steps="clear-cells clear-views clear-lef clear-lef-committed clear-coupling clear-ir clear-scan clear-xcheck clear-bench-netlist clear-slvt clear-tb-bad clear-floorplan clear-signoff clear-equiv"
+clear_steps="clear-cells clear-views clear-lef clear-lef-committed clear-coupling clear-ir clear-vias clear-scan clear-xcheck clear-bench-netlist clear-slvt clear-tb-bad clear-floorplan clear-signoff clear-equiv"
 if [ "$(cat $steps/clear.result)" = pass ]; then
   # the patched copy is made once, ahead of the lines that read it
   step clear-cells make clear-src clear-check-cells
-  (step clear-ir make clear-ir-report) &
+  (step clear-ir make clear-ir-report
+   step clear-vias make clear-check-vias clear-check-vias-bad) &
   (step clear-scan make clear-check-scan clear-check-scan-bad
    step clear-xcheck make clear-check-xcheck clear-check-xcheck-bad
    step clear-slvt make clear-check-slvt clear-check-slvt-bad) &
@@ -112,10 +114,11 @@ fi
 
 # release 1.2's lines, once its flow and release 1.1's lines have ended
 wait
-hash_steps="hash-cells hash-views hash-lef hash-lef-committed hash-coupling hash-scan-en hash-ir hash-scan hash-xcheck hash-bench-netlist hash-slvt hash-tb-bad hash-floorplan hash-signoff"
+hash_steps="hash-cells hash-views hash-lef hash-lef-committed hash-coupling hash-scan-en hash-ir hash-vias hash-scan hash-xcheck hash-bench-netlist hash-slvt hash-tb-bad hash-floorplan hash-signoff"
 if [ "$(cat $steps/hash.result)" = pass ]; then
   step hash-cells make hash-check-cells
-  (step hash-ir make hash-ir-report) &
+  (step hash-ir make hash-ir-report
+   step hash-vias make hash-check-vias hash-check-vias-bad) &
   (step hash-scan make hash-check-scan hash-check-scan-bad
    step hash-xcheck make hash-check-xcheck hash-check-xcheck-bad
    step hash-slvt make hash-check-slvt hash-check-slvt-bad) &

@@ -2,13 +2,14 @@ include = "signoff/fse.limits.toml"
 design = "design.json"
 
 [vars]
-# the final layout is the timing ECO's, in the flow variant eco
-stage = "../eco/6_final"
+# the final layout is the timing ECO's with the grid vias mended (mk/grid.mk),
+# in the flow variant eco_grid
+stage = "../eco_grid/6_final"
 
 [files]
 synth = "build/flow/results/asap7/fse/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/fse/base/$stage.odb"
-gds = "build/flow/results/asap7/fse/eco/6_final.gds"
+gds = "build/flow/results/asap7/fse/eco_grid/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,8 @@ name = "fse-clear"
 design = "build/clear/design.json"
 
 [vars]
-# the counter clear's ECO on release 1.0's final layout, in the flow variant clear
+# the counter clear's ECO on the timing ECO's layout of release 1.0, with the
+# grid vias mended (mk/grid.mk), in the flow variant clear_grid
 stage = "6_final"
 
 [files]
@@ -11,8 +12,8 @@ stage = "6_final"
 # the cones of u_counters' endpoints from its resynthesis with release 1.0's
 # settings, every other cone from release 1.0's synthesis of the unchanged RTL
 synth = "build/clear/equiv_reference.v"
-odb = "build/flow/results/asap7/fse/clear/$stage.odb"
-gds = "build/flow/results/asap7/fse/clear/6_final.gds"
+odb = "build/flow/results/asap7/fse/clear_grid/$stage.odb"
+gds = "build/flow/results/asap7/fse/clear_grid/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,13 +3,14 @@ name = "fse-hash"
 design = "build/hash/design.json"
 
 [vars]
-# the final layout is the closing round's, in the flow variant closure of the copy's build
-stage = "../closure/6_final"
+# the final layout is the closing round's with the grid vias mended
+# (mk/grid.mk), in the flow variant closure_grid of the copy's build
+stage = "../closure_grid/6_final"
 
 [files]
 synth = "build/hash/build/flow/results/asap7/fse/base/1_2_yosys.v"
 odb = "build/hash/build/flow/results/asap7/fse/base/$stage.odb"
-gds = "build/hash/build/flow/results/asap7/fse/closure/6_final.gds"
+gds = "build/hash/build/flow/results/asap7/fse/closure_grid/6_final.gds"
 
 [[mode]]
 name = "func"
