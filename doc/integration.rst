@@ -495,7 +495,8 @@ holds them so. For the top level this means:
   579, 579 and 579 flops (chains 0 to 7), three more than release 1.0's.
 
 Release 1.1's hand-off files are built by ``make clear`` (GDS and netlist,
-``build/flow/results/asap7/fse/clear/6_final.gds`` and ``6_final.v``) and
+``build/flow/results/asap7/fse/clear_grid/6_final.gds`` and ``6_final.v``,
+with the grid vias mended, chapter Physical design, section Grid via mend) and
 ``make clear-views`` (abstract, timing models, SPEF and SDC in
 ``build/clear/views``), and ``make clear-ir-report`` writes its IR report
 to ``build/clear/ir/report.txt``.
@@ -511,7 +512,7 @@ signoff`` from a clean checkout with an empty build folder, which reads
 ports, pins, outline, macro places, power grid and reserved tracks are
 release 1.0's, as the floorplan and its check hold them; its cells, clock tree and routing are new. Its views are in
 ``views/1.2`` (``make hash-views``, ``make hash-views-commit``), built from
-``build/hash/build/flow/results/asap7/fse/closure/6_final.*``, and its IR report
+``build/hash/build/flow/results/asap7/fse/closure_grid/6_final.*``, and its IR report
 is ``make hash-ir-report``. Its constraints are those of the patched copy,
 ``build/hash/src/constraints``: the functional mode is release 1.1's with
 the SRAM check derate, and the shift mode times ``scan_en`` with the
@@ -544,8 +545,8 @@ top level:
   7), 4,630 in all.
 
 Release 1.2's hand-off files are built by ``make hash`` (GDS and netlist,
-``build/hash/build/flow/results/asap7/fse/closure/6_final.gds`` and
-``6_final.v``) and ``make hash-views`` (abstract, timing models, SPEF and
+``build/hash/build/flow/results/asap7/fse/closure_grid/6_final.gds`` and
+``6_final.v``, with the grid vias mended) and ``make hash-views`` (abstract, timing models, SPEF and
 SDC in ``build/hash/build/views``), and ``make hash-ir-report`` writes its
 IR report to ``build/hash/build/ir/report.txt``.
 
@@ -565,11 +566,11 @@ compares the committed abstract and timing models with those just built.
      - Corner or mode
      - Made by
      - Committed
-   * - ``build/flow/results/asap7/fse/eco/6_final.gds``
-     - final layout, after the timing ECO
+   * - ``build/flow/results/asap7/fse/eco_grid/6_final.gds``
+     - final layout, the timing ECO's with the grid vias mended
      - ``make eco``
      - no
-   * - ``build/flow/results/asap7/fse/eco/6_final.v``
+   * - ``build/flow/results/asap7/fse/eco_grid/6_final.v``
      - netlist of the final layout
      - ``make eco``
      - no

@@ -206,8 +206,60 @@ straps and each VSS pad four VSS straps.
 
 Via arrays use cut pitches of 0.08 um between M6, M7 and M8 and 0.114 um
 between M8 and M9, which keep them within the V6, V7 and V8 spacing rules.
+
+Each via array fills the crossing of the two wires that it joins, and a V7
+cut is as wide as its riser, so the riser encloses a V7 cut along its length
+only, and V7.M7.EN.1 asks 11 nm of M7 beyond the cut at both ends. The core
+edge cuts the top M8 strap (VSS) short, and the VSS risers end 9 nm above
+the top row of the 23-row arrays that join them to it. The grid script
+stays as release 1.0 ran it, and a scripted stage on each release's routed
+layout mends the arrays (section Grid via mend).
 The platform gives M8 and M9 no resistance, so every drop analysis sets them
 to 8.4e-3 and 8.9e-3 kOhm/um (``set_layer_rc``).
+
+Grid via mend
+-------------
+
+``flow/grid_vias.tcl`` runs on the final routed database of each release
+(``mk/grid.mk``). For every via of a supply net between M7 and M8 it
+measures each cut against the M7 wires of its net, along the riser and
+across it, and where a row of cuts has less than 11 nm on both pairs of
+sides, it puts in the via's place one of the same rule, cut size and pitch
+without that row, so that the other rows keep their places. It stops,
+writing nothing, where a via would lose every row or a row inside the
+array, or where a cut stands on no wire of its net. Nothing else of the
+database changes: cells, signal wires, the other grid wires and vias, the
+M7 shapes and the abstract stay as they were.
+
+On each release's layout it mends the 67 arrays at the top M8 strap, one
+row each (23 to 22 cuts). The mended layout is a flow variant of its own,
+whose final report and GDS come from the flow's steps, and it is the
+release's final layout and hand-off GDS:
+
+=======  ===============================  ==============================================
+Release  Routed layout                    Mended layout (final)
+=======  ===============================  ==============================================
+1.0      flow variant ``eco``             ``build/flow/results/asap7/fse/eco_grid``
+1.1      flow variant ``clear``           ``build/flow/results/asap7/fse/clear_grid``
+1.2      ``closure`` in release 1.2's     ``build/hash/build/flow/results/asap7/fse/``
+         copy                             ``closure_grid``
+=======  ===============================  ==============================================
+
+Release 1.1's ECO starts from release 1.0's routed layout before the mend,
+as it did when it was built, and is mended in turn.
+
+``make check-vias`` (``clear-check-vias``, ``hash-check-vias``) measures
+every cut of the final GDS, over the whole die, against the deck's rules of
+enclosure on at least two opposite sides (``scripts/check_via_enclosure.py``:
+V2.M2, V3.M3, V3.M4, V4.M4, V5.M5, V6.M6, V7.M7, V8.M8, V8.M9 and V9.M9 at
+the deck's values, and V1.M1 at the 2 nm that every V1 needs; the deck's
+5 nm for V1 away from other shapes and its one-side rules are not
+measured), at the cuts' short edges as along their sides. Its failing
+cases: the layout before the mend must miss V7.M7.EN.1, and of two hand-made
+layouts (``tests/cases/via_enclosure_cases.py``) the good one must pass and
+the bad one must miss its three cuts. The sign-off's drc runs the deck on a
+sample of the die's windows, so this check stands in for the enclosure
+rules over the whole die (``signoff/pending``, row ``drc-via-enclosure``).
 
 Bumps and IR budget
 -------------------

@@ -46,13 +46,9 @@ $(eval $(call grid-vias,$(CLEAR_RESULTS),$(CLEAR_GRID_VARIANT)))
 clear: $(CLEAR_GRID_RESULTS)/6_final.odb $(CLEAR_GRID_RESULTS)/6_final.gds
 
 # the checks after the flow read the mended layouts
-SCAN_DB := $(GRID_RESULTS)/6_final.odb
+$(foreach name,SCAN_DB SLVT_DB IMAGE_ODB VIEWS_DB IR_REPORT_DB,$(eval $(name) := $(GRID_RESULTS)/6_final.odb))
 XCHECK_NETLISTS := $(XCHECK_SYNTH) $(GRID_RESULTS)/6_final.v
 BENCH_NETLIST := $(GRID_RESULTS)/6_final.v
-SLVT_DB := $(GRID_RESULTS)/6_final.odb
-IMAGE_ODB := $(GRID_RESULTS)/6_final.odb
-VIEWS_DB := $(GRID_RESULTS)/6_final.odb
-IR_REPORT_DB := $(GRID_RESULTS)/6_final.odb
 CLEAR_DB := $(CLEAR_GRID_RESULTS)/6_final.odb
 CLEAR_NETLIST := $(CLEAR_GRID_RESULTS)/6_final.v
 
