@@ -5,12 +5,16 @@ The NIC top level carries two instances of ``fse``, one for each 400 GbE
 port. Each instance is a hard macro of 183.600 x 123.120 um that takes its
 supply from the package bumps directly above it, has its signal pins on the
 west, east and south edges, and lets the top level's host-interface bus cross
-it on every third M7 track. Release 1.0 is signed off (run 012), and what
-no check judges is listed under Open items. Release 1.1, which adds the
-counter clear as an ECO on release 1.0's layout and is signed off in run
-014, is described under Release 1.1, and release 1.2, a new layout with
-new flow indices and restored timing checks, signed off in run 019, under
-Release 1.2.
+it on every third M7 track. Release 1.0 is described below, and what no
+check judges is listed under Open items. Release 1.1, which adds the counter
+clear as an ECO on release 1.0's layout, is described under Release 1.1,
+and release 1.2, a new layout with new flow indices and restored timing
+checks, under Release 1.2. Each release's hand-off GDS is its routed layout
+with the grid vias mended (chapter Physical design, section Grid via mend);
+the mend changes the V7 cuts of 67 grid via arrays, and release 1.0's
+views built from its mended layout equal the committed ones (run 020). The
+project's README says which releases are signed off on their mended
+layouts.
 
 Placement
 ---------
@@ -506,9 +510,9 @@ Release 1.2
 
 Release 1.2 is a new layout of the same block: new flow indices (chapter
 Interface, Hashes), ``scan_en`` timed in the shift mode, and the SRAM checks
-derated by 10%. It is signed off in run 019, the release run, one ``make
-signoff`` from a clean checkout with an empty build folder, which reads
-``SIGNOFF PASS`` for the three releases; its views are that run's. Its
+derated by 10%. Its routed layout was signed off in run 019, the release
+run, one ``make signoff`` from a clean checkout with an empty build folder;
+its views are that run's. Its
 ports, pins, outline, macro places, power grid and reserved tracks are
 release 1.0's, as the floorplan and its check hold them; its cells, clock tree and routing are new. Its views are in
 ``views/1.2`` (``make hash-views``, ``make hash-views-commit``), built from

@@ -18,7 +18,9 @@ restores three timing checks (`scan_en`, the SRAM checks, the coupling
 check's verdict), as a new run of the whole flow. Release 1.0's RTL, bench,
 constraints and flow scripts stay as they were; release 1.1's RTL and bench
 are the patches `eco/clear-*.patch`, and release 1.2's are those and
-`eco/hash-*.patch`, which make applies to copies.
+`eco/hash-*.patch`, which make applies to copies. Each release's final
+layout is its routed layout with the power grid's vias mended by a scripted
+stage (section Grid via mend), and the sign-off reads the mended layouts.
 
 The specification is in `doc/` (reStructuredText): `spec.rst` (the design,
 pipeline, clocking, reset and budgets), `interface.rst` (ports, formats,
@@ -36,25 +38,77 @@ and the hand-off to the top level in `doc/integration.rst`.
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off. Release 1.0 in run 012 (commit
-c542c0b), release 1.1 in run 014 (commit ff2fa84, release bars from
-46f004f), release 1.2 in run 019 (`runs/019-release-run.rst`): each reads
-`SIGNOFF PASS`, passes `signoff run --release`, and passes every own check
-on its layout. Run 019 is the release run of all three releases, one `make
-signoff` from a clean checkout with an empty build folder (b6d9889, two
-invocations, the second from a38e36d, which changes only documents, run
-records and the key of the pending list's project row); it ended with 43 of 43 steps passed and `SIGNOFF PASS` for `fse`,
-`fse-clear` and `fse-hash`, with releases 1.0's and 1.1's figures equal to
-those of their runs, and `signoff run --release` on its build from
-97ad9af passes for all three. `signoff/pending` is empty.
+The layouts of releases 1.0, 1.1 and 1.2 that runs 012, 014 and 019 signed
+off break V7.M7.EN.1 in 67 places each: the power grid draws the top cut
+row of the via arrays between the VSS risers and the top M8 strap 9 nm from
+the risers' end, where the rule asks 11 nm. Each release's final layout is
+now its routed layout with those arrays mended (section Grid via mend), and
+the sign-off configurations `fse`, `fse-clear` and `fse-hash` read the
+mended layouts. Run 020 (`runs/020-grid-vias.rst`) builds the three
+layouts again from an empty build folder, mends them, measures them and
+signs them off:
+
+- release 1.0: the mended layout (`eco_grid`) is built; `make check-vias`
+  passes on it (0 of 66,799 V7 cuts missed, 0 misses on any rule) and fails
+  on the routed layout before the mend (67 V7.M7.EN.1 misses), its netlist
+  equals the routed layout's, the views built from it equal the committed
+  `views/` byte for byte, and its IR report passes with release 1.0's
+  figures (1.25% VDD, 1.14% VSS at 1.25 times peak). Its sign-off on the
+  mended layout is running and has not yet read a verdict;
+- releases 1.1 and 1.2: their ECO rounds are being built again (release
+  1.1's functional ECO, release 1.2's shift and closing rounds); their
+  mended layouts are not yet built or signed off.
+
+None of the three mended layouts is signed off at this commit, so no
+release is signed off now.
+
+`signoff/pending` holds two rows: `drc-via-enclosure` (`tool:`, the sign-off's
+drc reads a sample of the die's windows, and `make check-vias` stands in
+for the enclosure rules over the whole die) and `grid-vias-signoff` (the
+mended layouts are not yet signed off).
 
 The coupling check was restored since releases 1.0 and 1.1 were signed
 off; in run 019 the restored check passes on the layouts of all three
-releases.
+releases, and the mend changes no wire that it reads.
+
+## Grid via mend
+
+`flow/grid_vias.tcl` runs on the final routed database of each release
+(`mk/grid.mk`, `doc/physical.rst`, Grid via mend). For every supply via
+between M7 and M8 it measures each cut against the M7 wires of its net, and
+where a row of cuts has less than 11 nm on both pairs of sides it puts in
+the via's place one of the same rule, cut size and pitch without that row,
+so that the other rows keep their places. On each release it mends the 67
+arrays at the top M8 strap, one row each (23 to 22 cuts). Nothing else
+changes: on release 1.0 in run 020 the mended layout's netlist equals the
+routed one's, its DEF differs only in those 67 vias and the new via
+definition, and the views built from it equal the committed ones byte for
+byte. The grid script (`flow/pdn.tcl`) stays as release 1.0 ran it, so
+that each release's flow repeats its run.
+
+| Release | Routed layout (flow variant) | Final layout, mended | Sign-off configuration |
+|---|---|---|---|
+| 1.0 | `eco` | `eco_grid` | `signoff/fse.toml` |
+| 1.1 | `clear` | `clear_grid` | `signoff/fse_clear.toml` |
+| 1.2 | `closure`, in release 1.2's copy | `closure_grid` | `signoff/fse_hash.toml` |
+
+`make check-vias` (`clear-check-vias`, `hash-check-vias`;
+`scripts/check_via_enclosure.py`) measures every cut of the final GDS over
+the whole die, at its short edges as along its sides, against the deck's
+rules of enclosure on two opposite sides (V2 to V9 by the metal below and
+above as the deck names them, V1 by M1 at its 2-nm floor) and fails on any
+miss. `make check-vias-bad` must see it fail on the layout before the mend
+(V7.M7.EN.1), and `make check-vias-cases` on a hand-made layout with three
+misses while it passes the good one. The sign-off's drc reads a sample of
+the die's windows (50 of 247 at `--seed 37`), so this check stands in for
+the enclosure rules over the whole die; `signoff/pending` says so in the
+row `drc-via-enclosure`, whose reason starts with `tool:`.
 
 ### Release 1.0
 
-Release 1.0, signed off. Its sources, views and constraints are those of
+Release 1.0's routed layout was signed off in run 012; its final layout is
+now that layout with the grid vias mended (section Status). Its sources,
+views and constraints are those of
 commit c542c0b, on which the clean-checkout run below was made; commit
 ad5978e adds that run's figures file (`runs/signoff.csv`) and layout
 pictures, and the commits after it add only the run's record, this README
@@ -426,8 +480,9 @@ cases (`make hash-rank hash-rank-bad hash-service hash-service-bad`) and
 and then, in the copy, the flow through global placement with its own
 checks and their failing case (`make hash-ci-flow`), the early sign-off on
 the placed database (`make hash-ci-early`) and the floorplan check (`make
-hash-ci-floorplan`), and the coupling report's failing cases (`make
-coupling-bad`). From a clean clone with an empty HOME it passed 9 of 9
+hash-ci-floorplan`), the coupling report's failing cases (`make
+coupling-bad`), and the via enclosure check on its hand-made layouts (`make
+check-vias-cases`). From a clean clone with an empty HOME it passed 9 of 9
 steps on 48dbd3e, 2229893, 05ccd9b, 5616b0f and 04197d4; the commits
 after 04197d4 change only the README.
 
@@ -440,7 +495,8 @@ beside release 1.0's, since neither reads the other's stages. Release 1.2's
 `make hash` runs the flow, the two timing rounds and the closing round
 (`mk/flow_eco_close.mk` in the copy), each round failing when its routing
 leaves a violation. Release 1.0's
-flow runs every stage to GDS and the timing ECO (`make final eco`): a
+flow runs every stage to GDS and the timing ECO (`make final eco`, which
+ends with the grid via mend): a
 functional-mode round against the routed database extracted with the top
 level's bus, which first splits any clock leaf whose register clock pins
 exceed the clock slew limit at the slow corner, then a shift-mode round,
@@ -451,7 +507,8 @@ failing case:
 
 - the views, the abstract checks on the built and the committed LEF, and
   the coupling check,
-- the IR report,
+- the IR report, then the via enclosure check on the whole layout and its
+  failing cases (`make check-vias check-vias-bad`),
 - the scan flush, the four-state reset check and the SLVT check,
 - the testbench on the final netlist (its runs three at a time),
 - the floorplan check and the full `signoff run signoff/fse.toml`
@@ -461,8 +518,8 @@ Once release 1.0's lines but its netlist testbench have ended, `make
 clear-src clear-synth clear-equiv-reference clear` builds release 1.1 (the
 patched copy, its resynthesis and the equivalence reference, then the
 functional ECO and the two timing rounds on its result), and release 1.1's lines follow in the same pattern with the
-`clear-` targets of `mk/clear.mk`: views, abstract checks and coupling;
-IR report; scan flush, four-state and SLVT checks; the patched bench on
+`clear-` targets of `mk/clear.mk` and `mk/grid.mk`: views, abstract checks and coupling;
+IR report and via enclosure; scan flush, four-state and SLVT checks; the patched bench on
 release 1.1's final netlist; the clear bench's failing cases, the
 floorplan check on the routed database, `signoff run signoff/fse_clear.toml`
 and the equivalence reference script's cases (`make
@@ -471,7 +528,8 @@ clear-equiv-reference-cases`).
 Once release 1.1's lines and release 1.2's flow have ended, release 1.2's
 lines follow with the `hash-` targets of `mk/hash.mk`, `mk/hash_tb.mk` and
 `mk/hash_src.mk`, which make release 1.0's rules inside the copy: views,
-abstract checks, the coupling check and the `scan_en` check; IR report;
+abstract checks, the coupling check and the `scan_en` check; IR report and
+via enclosure;
 scan flush, four-state and SLVT checks; the patched bench on release 1.2's
 final netlist; the rank test and the service run at both stash sizes with
 their failing cases, the floorplan check on the floorplan, placed and routed
