@@ -67,15 +67,30 @@ asks (``make check-vias-cases``).
 1.14% VSS at the stated bump phase at 1.25 times peak, release 1.0's
 figures; its failing cases failed as they must.
 
-``signoff run signoff/fse.toml -j 3 --record`` on the mended layout started
-at 23:33 UTC; at the commit that adds this record it had passed lock,
-rebuilt, placement, size, design, structure, grid, crossings, lvs and
-equiv, and was running.
+``signoff run signoff/fse.toml -j 3 --record`` on the mended layout, from
+23:33 to 00:24 UTC, with the other work of this run beside it:
+
+    SIGNOFF PASS fse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``--record`` left ``runs/signoff.csv`` unchanged: every figure that it
+records equals run 012's (setup +12.8 ps at SS, hold +11.7 ps at FF,
+37.903 mW, static IR 1.07% VDD and 0.95% VSS, 27,570 synthesised cells).
+Its drc read 50 of the die's 247 windows and found no judged marker, and
+its ``rebuilt`` check passed 4 of 4.
+
+The scan flush, the four-state reset check, the SLVT check, the coupling
+check and the netlist bench read only the netlist and the signal wires,
+which the mend leaves as they are, and were not run again on the mended
+layout; ``make signoff`` did not run end to end in this session.
 
 Releases 1.1 and 1.2
 --------------------
 
-At the same commit, release 1.1's ECO (``make clear-src clear-synth
-clear-equiv-reference clear``, from 23:19 UTC) was routing its patch
-round, and release 1.2's shift round was routing; neither mended layout
-was built.
+Release 1.1's ECO (``make clear-src clear-synth clear-equiv-reference
+clear``, from 23:19 UTC) and release 1.2's rounds shared the cores with
+release 1.0's lines and with CI. When this record was last written
+(00:35 UTC), release 1.1's first routing round (the counter clear's patch)
+and release 1.2's shift round were in their second optimisation iteration
+of detailed routing, and neither mended layout was built, measured or
+signed off. A routing round that the session's end stops writes no
+database, and the next ``make`` starts it again from the stage before it.

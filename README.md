@@ -48,24 +48,37 @@ mended layouts. Run 020 (`runs/020-grid-vias.rst`) builds the three
 layouts again from an empty build folder, mends them, measures them and
 signs them off:
 
-- release 1.0: the mended layout (`eco_grid`) is built; `make check-vias`
-  passes on it (0 of 66,799 V7 cuts missed, 0 misses on any rule) and fails
-  on the routed layout before the mend (67 V7.M7.EN.1 misses), its netlist
+- release 1.0 is signed off on its mended layout (`eco_grid`):
+  `signoff run signoff/fse.toml -j 3 --record` reads `SIGNOFF PASS fse: 29
+  passed; not applicable: frozen, antenna, levels, faults, record`, and
+  `--record` left `runs/signoff.csv` unchanged, so every recorded figure
+  equals run 012's (setup +12.8 ps, hold +11.7 ps, 37.903 mW, static IR
+  1.07% VDD and 0.95% VSS). `make check-vias` passes on it (0 of 66,799 V7
+  cuts missed, no miss on any rule) and `make check-vias-bad` sees the 67
+  V7.M7.EN.1 misses on the routed layout before the mend; its netlist
   equals the routed layout's, the views built from it equal the committed
-  `views/` byte for byte, and its IR report passes with release 1.0's
-  figures (1.25% VDD, 1.14% VSS at 1.25 times peak). Its sign-off on the
-  mended layout is running and has not yet read a verdict;
-- releases 1.1 and 1.2: their ECO rounds are being built again (release
-  1.1's functional ECO, release 1.2's shift and closing rounds); their
-  mended layouts are not yet built or signed off.
+  `views/` byte for byte (`rebuilt` 4 of 4, `make check-lef check-lef-bad
+  check-lef-committed` passed), and `make ir-report` passes with release
+  1.0's figures (1.25% VDD, 1.14% VSS at 1.25 times peak). The checks that
+  read only the netlist and the signal wires (scan flush, four-state reset,
+  SLVT, coupling, netlist bench) were not run again on it, since the mend
+  changes neither;
+- releases 1.1 and 1.2 are not signed off: their ECO rounds were being
+  built again when this session ended (release 1.1's functional ECO in its
+  first routing round, release 1.2's shift round routing), so their mended
+  layouts were neither built nor measured. Their grids are drawn by
+  release 1.0's script on release 1.0's floorplan, so their layouts as runs
+  014 and 019 signed them off are expected to have the same 67 misses; run
+  020 did not measure them.
 
-None of the three mended layouts is signed off at this commit, so no
-release is signed off now.
+`make signoff` has not run end to end on the mended layouts; the steps of
+run 020 are those that its record lists.
 
 `signoff/pending` holds two rows: `drc-via-enclosure` (`tool:`, the sign-off's
 drc reads a sample of the die's windows, and `make check-vias` stands in
-for the enclosure rules over the whole die) and `grid-vias-signoff` (the
-mended layouts are not yet signed off).
+for the enclosure rules over the whole die) and `grid-vias-signoff`
+(releases 1.1 and 1.2 are not signed off on their mended layouts).
+`signoff run --release` has not been run on any mended layout.
 
 The coupling check was restored since releases 1.0 and 1.1 were signed
 off; in run 019 the restored check passes on the layouts of all three
@@ -78,8 +91,9 @@ releases, and the mend changes no wire that it reads.
 between M7 and M8 it measures each cut against the M7 wires of its net, and
 where a row of cuts has less than 11 nm on both pairs of sides it puts in
 the via's place one of the same rule, cut size and pitch without that row,
-so that the other rows keep their places. On each release it mends the 67
-arrays at the top M8 strap, one row each (23 to 22 cuts). Nothing else
+so that the other rows keep their places. On release 1.0 it mends the 67
+arrays at the top M8 strap, one row each (23 to 22 cuts), and releases 1.1
+and 1.2 have the same grid. Nothing else
 changes: on release 1.0 in run 020 the mended layout's netlist equals the
 routed one's, its DEF differs only in those 67 vias and the new via
 definition, and the views built from it equal the committed ones byte for
@@ -179,7 +193,10 @@ same again, with the same figures: `SIGNOFF PASS fse: 28 passed`, and
 
 ### Release 1.0 targets
 
-Figures from run 012 (commit c542c0b, `runs/012-release.rst`).
+Figures from run 012 (commit c542c0b, `runs/012-release.rst`). Run 020
+signed off the mended layout (`eco_grid`) with the same recorded figures
+(`runs/signoff.csv` unchanged by its `--record`), and the via enclosure row
+is run 020's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -195,6 +212,7 @@ Figures from run 012 (commit c542c0b, `runs/012-release.rst`).
 | static IR drop | at most 2.4% at peak | 1.07% VDD, 0.95% VSS | sign-off ir |
 | IR at 1.25 times peak | at most 3% | 1.25% VDD, 1.14% VSS at the stated bump phase | `make ir-report` |
 | DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | sign-off |
+| via enclosure | 11 nm of M7 beyond each V7 cut, and the deck's other two-opposite-sides rules, over the whole die | 0 of 66,799 V7 cuts missed on the mended layout, no miss on any rule; 67 V7.M7.EN.1 misses on the routed layout before the mend (run 020) | `make check-vias`, `make check-vias-bad` |
 | clock | skew and slew | skew 59 ps, latency 414 ps, clock-pin slew 46.2 ps at TT (limit 60) | sign-off clocks |
 | pins | headers west, decisions east, test and clocks south | held | `make check-floorplan` |
 | reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF | `make check-lef`, `make check-lef-committed` |
@@ -281,6 +299,7 @@ Figures from run 014 (commit ff2fa84, `runs/014-clear-equiv.rst`); every figure 
 | static IR drop | at most 2.4% at peak | 1.07% VDD, 0.95% VSS | sign-off ir |
 | IR at 1.25 times peak | at most 3% | 1.25% VDD, 1.14% VSS at the stated bump phase | `make clear-ir-report` |
 | DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | sign-off |
+| via enclosure | as release 1.0 | not measured: run 020 did not reach the mended layout; the routed layout's grid is release 1.0's, drawn by the same script on the same floorplan, so the same 67 V7.M7.EN.1 misses are expected there | `make clear-check-vias` |
 | clock | skew and slew | skew 59 ps, latency 414 ps, clock-pin slew 46.2 ps at TT (limit 60) | sign-off clocks |
 | reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF; 0 block shapes on them in the routed layout | `make clear-check-lef`, `clear-check-lef-committed`, `clear-check-floorplan` |
 | reserved-track coupling | setup and hold met with the bus at the bound (2 late, 0 early) | run 014, with the check as it was then: func setup +5.5 ps at the bound (SS); func hold +10.9 ps at the bound (FF); shift hold at the bound +35.4 ps (SS), +11.0 ps (FF), the registers behind the clock gates left out. The restored check has not run on release 1.1's layout | `make clear-coupling` |
@@ -391,6 +410,7 @@ b6d9889, `runs/019-release-run.rst`).
 | static IR drop | at most 2.4% at peak | 1.08% VDD, 0.92% VSS | sign-off ir |
 | IR at 1.25 times peak | at most 3% | 1.26% VDD, 1.11% VSS at the stated bump phase | `make hash-ir-report` |
 | DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | sign-off |
+| via enclosure | as release 1.0 | not measured: run 020 did not reach the mended layout; the routed layout's grid is release 1.0's, drawn by the same script on the same floorplan, so the same 67 V7.M7.EN.1 misses are expected there | `make hash-check-vias` |
 | clock | skew and slew | skew 93 ps, latency 404 ps, clock-pin slew 53.0 ps at TT (limit 60) | sign-off clocks |
 | reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF; 0 block shapes on them in the routed layout | `make hash-check-lef`, `hash-check-lef-committed`, `hash-check-floorplan` |
 | reserved-track coupling | setup and hold met with the bus at the bound (2 late, 0 early) | func setup +2.0 ps (SS), +228.0 ps (FF); func hold +34.3 ps (SS), +10.5 ps (FF); shift hold +34.3 ps (SS), +10.5 ps (FF), 14,978 shift endpoints | `make hash-coupling` |
@@ -482,9 +502,9 @@ checks and their failing case (`make hash-ci-flow`), the early sign-off on
 the placed database (`make hash-ci-early`) and the floorplan check (`make
 hash-ci-floorplan`), the coupling report's failing cases (`make
 coupling-bad`), and the via enclosure check on its hand-made layouts (`make
-check-vias-cases`). From a clean clone with an empty HOME it passed 9 of 9
-steps on 48dbd3e, 2229893, 05ccd9b, 5616b0f and 04197d4; the commits
-after 04197d4 change only the README.
+check-vias-cases`). From a clean clone with an empty HOME it passed 10 of
+10 steps on 84706cb, which adds the via enclosure step (9 of 9 on the
+commits before it, last on 04197d4).
 
 ## Sign-off
 
