@@ -76,7 +76,13 @@ figures; its failing cases failed as they must.
 records equals run 012's (setup +12.8 ps at SS, hold +11.7 ps at FF,
 37.903 mW, static IR 1.07% VDD and 0.95% VSS, 27,570 synthesised cells).
 Its drc read 50 of the die's 247 windows and found no judged marker, and
-its ``rebuilt`` check passed 4 of 4.
+its ``rebuilt`` check passed 4 of 4. ``signoff run signoff/fse.toml --only
+drc --seed 37 --out build/signoff/drc37-fse`` on the mended layout, whose
+50 windows cover the first of the 67 places, passed too (``drc`` 3 of 3, no
+judged marker; ``SIGNOFF PARTIAL``, as ``--only`` makes every run). The
+same draw on the floorplan's layout before the mend (a scratch
+configuration naming ``2_floorplan.odb`` and its GDS, drc alone) marked 22
+of the 67 places V7.M7.EN.1, the first one, at x = 2.24 um, among them.
 
 The scan flush, the four-state reset check, the SLVT check, the coupling
 check and the netlist bench read only the netlist and the signal wires,

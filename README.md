@@ -53,7 +53,9 @@ signs them off:
   passed; not applicable: frozen, antenna, levels, faults, record`, and
   `--record` left `runs/signoff.csv` unchanged, so every recorded figure
   equals run 012's (setup +12.8 ps, hold +11.7 ps, 37.903 mW, static IR
-  1.07% VDD and 0.95% VSS). `make check-vias` passes on it (0 of 66,799 V7
+  1.07% VDD and 0.95% VSS), and its drc with `--seed 37`, whose windows
+  cover the first of the 67 places, finds no judged marker. `make
+  check-vias` passes on it (0 of 66,799 V7
   cuts missed, no miss on any rule) and `make check-vias-bad` sees the 67
   V7.M7.EN.1 misses on the routed layout before the mend; its netlist
   equals the routed layout's, the views built from it equal the committed
