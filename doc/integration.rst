@@ -11,10 +11,17 @@ clear as an ECO on release 1.0's layout, is described under Release 1.1,
 and release 1.2, a new layout with new flow indices and restored timing
 checks, under Release 1.2. Each release's hand-off GDS is its routed layout
 with the grid vias mended (chapter Physical design, section Grid via mend);
-the mend changes the V7 cuts of 67 grid via arrays, and release 1.0's
-views built from its mended layout equal the committed ones (run 020). The
-project's README says which releases are signed off on their mended
-layouts.
+the mend changes the V7 cuts of 67 grid via arrays, and the views built
+from the mended layouts equal the committed ones (run 020).
+
+None of the three releases is signed off on its hand-off GDS. Runs 012,
+014 and 019 signed off the routed layouts, which break V7.M7.EN.1 in 67
+places each. The mended layouts pass the sign-off and the via enclosure
+check over the whole die (run 020), but no release run, one ``make
+signoff`` from a clean checkout with an empty build folder, has yet built
+and judged them, and the sign-off's drc reads only a sample of the die's
+windows, a fault of the command that the via enclosure check stands in
+for. The project's README lists both as open.
 
 Placement
 ---------
@@ -369,7 +376,8 @@ Figures
 
 Every measured figure of this chapter stands here, once, with the run that
 made it. Run 012 is ``make signoff`` from a clean checkout of commit
-c542c0b, and its sign-off passes.
+c542c0b, and its sign-off passes on the routed layout before the grid via
+mend; run 020's sign-off of the mended layout recorded the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +520,8 @@ Release 1.2 is a new layout of the same block: new flow indices (chapter
 Interface, Hashes), ``scan_en`` timed in the shift mode, and the SRAM checks
 derated by 10%. Its routed layout was signed off in run 019, the release
 run, one ``make signoff`` from a clean checkout with an empty build folder;
-its views are that run's. Its
+its views are that run's. Its hand-off GDS, that layout with the grid vias
+mended, is not signed off (see the start of this chapter). Its
 ports, pins, outline, macro places, power grid and reserved tracks are
 release 1.0's, as the floorplan and its check hold them; its cells, clock tree and routing are new. Its views are in
 ``views/1.2`` (``make hash-views``, ``make hash-views-commit``), built from

@@ -231,9 +231,8 @@ array, or where a cut stands on no wire of its net. Nothing else of the
 database changes: cells, signal wires, the other grid wires and vias, the
 M7 shapes and the abstract stay as they were.
 
-On release 1.0's layout it mends the 67 arrays at the top M8 strap, one
-row each (23 to 22 cuts), and nothing else (run 020); releases 1.1 and 1.2
-have the same grid. The mended layout is a flow variant of its own,
+On the layout of each release it mends the 67 arrays at the top M8 strap,
+one row each (23 to 22 cuts), and nothing else (run 020). The mended layout is a flow variant of its own,
 whose final report and GDS come from the flow's steps, and it is the
 release's final layout and hand-off GDS:
 

@@ -8,7 +8,8 @@ as the cut. The layouts of all three releases had the 67 misses, since
 their power grid is release 1.0's. This run builds the three layouts again
 from an empty build folder, puts each through the grid via mend
 (``flow/grid_vias.tcl``, ``mk/grid.mk``; chapter Physical design, section
-Grid via mend), and measures and signs off the mended layouts.
+Grid via mend), measures the mended layouts and runs the sign-off on
+them.
 
 Build
 -----
@@ -94,9 +95,74 @@ Releases 1.1 and 1.2
 
 Release 1.1's ECO (``make clear-src clear-synth clear-equiv-reference
 clear``, from 23:19 UTC) and release 1.2's rounds shared the cores with
-release 1.0's lines and with CI. When this record was last written
-(00:35 UTC), release 1.1's first routing round (the counter clear's patch)
-and release 1.2's shift round were in their second optimisation iteration
-of detailed routing, and neither mended layout was built, measured or
-signed off. A routing round that the session's end stops writes no
-database, and the next ``make`` starts it again from the stage before it.
+release 1.0's lines and with CI, and the session ended before either
+mended layout was built: a routing round that the session's end stops
+writes no database, and the next ``make`` starts it again from the stage
+before it.
+
+The next session continued in a clean checkout of 95d3315 with ``build``
+linked to the same folder, from 02:20 UTC on 28 December: ``make clear-src
+clear-synth clear-equiv-reference clear`` and ``make hash-src hash`` side
+by side, on 12 threads. Every stage that had ended was found by its stamp;
+release 1.1's resynthesis ran again (the patched copy is remade when its
+sources' dates are newer, as in a new checkout) and wrote the same netlist,
+which no later stage of the ECO reads. The release run 021 started beside
+it at the lowest CPU priority (``runs/021-release-run.rst``).
+
+=======  ====================================  ==========
+Release  Stage (log)                           Ended
+=======  ====================================  ==========
+1.2      ``7_3_closure`` (closing round)       03:31:07
+1.2      ``closure`` report and GDS            03:36:31
+1.2      ``7_4_closure_grid`` (mend)           03:37:00
+1.2      ``closure_grid`` report and GDS       03:42:10
+1.1      ``7_1_clear_coupling`` (functional)   03:47:01
+1.1      ``7_2_clear_shift`` (shift round)     04:46:49
+1.1      ``clear`` report and GDS              04:51:43
+1.1      ``7_4_clear_grid`` (mend)             04:52:10
+1.1      ``clear_grid`` report and GDS         04:56:30
+=======  ====================================  ==========
+
+Release 1.2's closing round routed 362 nets again with 0 violations, as
+in run 019; release 1.1's two rounds routed 16 and 4 nets again with 0
+violations. On each layout the mend measured 66,866 grid cuts on V7,
+mended 67 vias and dropped 67 cut rows, with the same new via definition
+as on release 1.0. Each mended netlist (``6_final.v``) is identical to the
+routed one.
+
+===============================  ===============================  ===============================
+Reading                          Release 1.1 (``clear_grid``)     Release 1.2 (``closure_grid``)
+===============================  ===============================  ===============================
+``make *check-vias``             VIA ENCLOSURE PASS: 0 of 66,799  VIA ENCLOSURE PASS: 0 of 66,799
+                                 V7 cuts missed, no miss on any   V7 cuts missed, no miss on any
+                                 rule                             rule
+``make *check-vias-bad``         67 V7.M7.EN.1 misses on the      67 V7.M7.EN.1 misses on the
+                                 routed layout, as it must        routed layout, as it must
+views, against the committed     ``views/1.1``: byte-identical    ``views/1.2``: byte-identical
+``make *check-lef*``             passed, with the failing case    passed, with the failing case
+``make *ir-report``              IR REPORT PASS, 1.25% VDD,       IR REPORT PASS, 1.26% VDD,
+                                 1.14% VSS (release 1.1's)        1.11% VSS (release 1.2's)
+``make *check-floorplan``        routed: 91 passed, 0 failed      floorplan 91, placed 90, routed
+                                                                  91 passed, 0 failed
+``signoff run -j 3 --record``    ``SIGNOFF PASS fse-clear: 30     ``SIGNOFF PASS fse-hash: 29
+                                 passed; not applicable:          passed; not applicable: frozen,
+                                 antenna, levels, faults,         antenna, levels, faults,
+                                 record``                         record``
+``runs/signoff.csv`` after it    unchanged                        unchanged
+``--only drc --seed 37``         pass, 3 of 3 (no judged marker)  pass, 3 of 3 (no judged marker)
+===============================  ===============================  ===============================
+
+The other rules that ``check-vias`` measures had no miss on either layout
+(release 1.1: 1,449,833 V1, 230,503 V2, 72,557 V3, 54,394 V4, 8,258 V5,
+8,957 V6 and 313,365 V8 cuts; release 1.2: 1,461,752 V1, 247,544 V2,
+77,712 V3, 55,402 V4, 8,641 V5, 9,015 V6 and 313,365 V8 cuts). Release
+1.2's sign-off ran from 03:49 to 04:31 UTC, release 1.1's from 05:02 to
+05:35.
+
+As for release 1.0, the scan flush, the four-state reset check, the SLVT
+check, the coupling check and the netlist bench read only the netlist and
+the signal wires, which the mend leaves as they are, and were not run again
+on the mended layouts, and ``signoff run --release`` was not run on them.
+These layouts come from a development build that separate invocations of
+``make`` filled; the release run 021 builds them from an empty folder with
+every check.

@@ -38,53 +38,42 @@ and the hand-off to the top level in `doc/integration.rst`.
 
 ## Status
 
-The layouts of releases 1.0, 1.1 and 1.2 that runs 012, 014 and 019 signed
-off break V7.M7.EN.1 in 67 places each: the power grid draws the top cut
-row of the via arrays between the VSS risers and the top M8 strap 9 nm from
-the risers' end, where the rule asks 11 nm. Each release's final layout is
-now its routed layout with those arrays mended (section Grid via mend), and
-the sign-off configurations `fse`, `fse-clear` and `fse-hash` read the
-mended layouts. Run 020 (`runs/020-grid-vias.rst`) builds the three
-layouts again from an empty build folder, mends them, measures them and
-signs them off:
+No release is signed off. Each release's final layout is its routed layout
+with the power grid's vias mended (section Grid via mend): the routed
+layouts that runs 012, 014 and 019 signed off break V7.M7.EN.1 in 67 places
+each, where the grid puts the top cut row of the via arrays between the VSS
+risers and the top M8 strap 9 nm from the risers' end, and the rule asks 11
+nm. Two rows of `signoff/pending` stand, and while either stands the design
+is not signed off:
 
-- release 1.0 is signed off on its mended layout (`eco_grid`):
-  `signoff run signoff/fse.toml -j 3 --record` reads `SIGNOFF PASS fse: 29
-  passed; not applicable: frozen, antenna, levels, faults, record`, and
-  `--record` left `runs/signoff.csv` unchanged, so every recorded figure
-  equals run 012's (setup +12.8 ps, hold +11.7 ps, 37.903 mW, static IR
-  1.07% VDD and 0.95% VSS), and its drc with `--seed 37`, whose windows
-  cover the first of the 67 places, finds no judged marker. `make
-  check-vias` passes on it (0 of 66,799 V7
-  cuts missed, no miss on any rule) and `make check-vias-bad` sees the 67
-  V7.M7.EN.1 misses on the routed layout before the mend; its netlist
-  equals the routed layout's, the views built from it equal the committed
-  `views/` byte for byte (`rebuilt` 4 of 4, `make check-lef check-lef-bad
-  check-lef-committed` passed), and `make ir-report` passes with release
-  1.0's figures (1.25% VDD, 1.14% VSS at 1.25 times peak). The checks that
-  read only the netlist and the signal wires (scan flush, four-state reset,
-  SLVT, coupling, netlist bench) were not run again on it, since the mend
-  changes neither;
-- releases 1.1 and 1.2 are not signed off: their ECO rounds were being
-  built again when this session ended (release 1.1's functional ECO in its
-  first routing round, release 1.2's shift round routing), so their mended
-  layouts were neither built nor measured. Their grids are drawn by
-  release 1.0's script on release 1.0's floorplan, so their layouts as runs
-  014 and 019 signed them off are expected to have the same 67 misses; run
-  020 did not measure them.
+- `release-run`: no `make signoff` from a clean checkout with an empty
+  build folder has built the three final layouts and read `SIGNOFF PASS`
+  with every own check passing on them. Run 021
+  (`runs/021-release-run.rst`) is that run; it had not ended when this
+  README was last written.
+- `drc-via-enclosure`, whose reason starts with `tool:`: the sign-off's drc
+  reads a sample of the die's windows (50 of 247), so `make check-vias`
+  stands in for the deck's enclosure rules over the whole die. A fault of
+  the command leaves the design not signed off even after a passing
+  release run.
 
-`make signoff` has not run end to end on the mended layouts; the steps of
-run 020 are those that its record lists.
+The mended layouts as run 020 built them (`runs/020-grid-vias.rst`), in a
+development build that separate `make` invocations filled from an empty
+folder (release 1.0 from a checkout of 84706cb, releases 1.1 and 1.2 from
+95d3315, with the flow stages of 5df4205 in both), read:
 
-`signoff/pending` holds two rows: `drc-via-enclosure` (`tool:`, the sign-off's
-drc reads a sample of the die's windows, and `make check-vias` stands in
-for the enclosure rules over the whole die) and `grid-vias-signoff`
-(releases 1.1 and 1.2 are not signed off on their mended layouts).
-`signoff run --release` has not been run on any mended layout.
+| Release | Final layout | `signoff run` | Via enclosure (`make check-vias`) | Views against the committed ones |
+|---|---|---|---|---|
+| 1.0 | `eco_grid` | `SIGNOFF PASS fse: 29 passed` | 0 of 66,799 V7 cuts missed, no miss on any rule; 67 V7.M7.EN.1 misses before the mend | byte-identical to `views/` |
+| 1.1 | `clear_grid` | `SIGNOFF PASS fse-clear: 30 passed` | 0 of 66,799 V7 cuts missed, no miss on any rule; 67 V7.M7.EN.1 misses before the mend | byte-identical to `views/1.1/` |
+| 1.2 | `closure_grid` | `SIGNOFF PASS fse-hash: 29 passed` | 0 of 66,799 V7 cuts missed, no miss on any rule; 67 V7.M7.EN.1 misses before the mend | byte-identical to `views/1.2/` |
 
-The coupling check was restored since releases 1.0 and 1.1 were signed
-off; in run 019 the restored check passes on the layouts of all three
-releases, and the mend changes no wire that it reads.
+`--record` left `runs/signoff.csv` unchanged each time, so the recorded
+figures are those of runs 012, 014 and 019, and so are the README's. The
+mend changes neither the netlist nor a signal wire; the checks that read
+only those (scan flush, four-state reset check, SLVT, coupling, netlist
+bench) did not run on the mended layouts, and `signoff run --release` has
+not been run on them.
 
 ## Grid via mend
 
@@ -93,13 +82,12 @@ releases, and the mend changes no wire that it reads.
 between M7 and M8 it measures each cut against the M7 wires of its net, and
 where a row of cuts has less than 11 nm on both pairs of sides it puts in
 the via's place one of the same rule, cut size and pitch without that row,
-so that the other rows keep their places. On release 1.0 it mends the 67
-arrays at the top M8 strap, one row each (23 to 22 cuts), and releases 1.1
-and 1.2 have the same grid. Nothing else
-changes: on release 1.0 in run 020 the mended layout's netlist equals the
-routed one's, its DEF differs only in those 67 vias and the new via
-definition, and the views built from it equal the committed ones byte for
-byte. The grid script (`flow/pdn.tcl`) stays as release 1.0 ran it, so
+so that the other rows keep their places. On each release's layout it
+mends the 67 arrays at the top M8 strap, one row each (23 to 22 cuts).
+Nothing else changes: in run 020 each mended layout's netlist equals the
+routed one's, and the views built from it equal the committed ones byte for
+byte; on release 1.0 its DEF differs only in those 67 vias and the new via
+definition. The grid script (`flow/pdn.tcl`) stays as release 1.0 ran it, so
 that each release's flow repeats its run.
 
 | Release | Routed layout (flow variant) | Final layout, mended | Sign-off configuration |
@@ -122,8 +110,9 @@ row `drc-via-enclosure`, whose reason starts with `tool:`.
 
 ### Release 1.0
 
-Release 1.0's routed layout was signed off in run 012; its final layout is
-now that layout with the grid vias mended (section Status). Its sources,
+Run 012 signed off release 1.0's routed layout, before the grid via mend.
+Its final layout is that layout with the grid vias mended, which is not
+signed off (section Status). Its sources,
 views and constraints are those of
 commit c542c0b, on which the clean-checkout run below was made; commit
 ad5978e adds that run's figures file (`runs/signoff.csv`) and layout
@@ -138,8 +127,8 @@ check passed, `make coupling` included. `signoff run signoff/fse.toml
 --release` on that build from ad5978e, with the locked limits compared,
 reads `SIGNOFF PASS fse: 30 passed; not applicable: frozen, antenna, levels,
 faults` (the lock 2 of 2, `record` 21 of 21). No row of `signoff/pending`
-names release 1.0, and the committed views equal those that the run built
-(`rebuilt`).
+named release 1.0 then, and the committed views equal those that the run
+built (`rebuilt`).
 
 Closed in run 012: func setup at SS, which run 011 missed by 12.7 ps on
 three `m_axis_tready` paths. The port budgets counted from the register
@@ -195,10 +184,12 @@ same again, with the same figures: `SIGNOFF PASS fse: 28 passed`, and
 
 ### Release 1.0 targets
 
-Figures from run 012 (commit c542c0b, `runs/012-release.rst`). Run 020
-signed off the mended layout (`eco_grid`) with the same recorded figures
-(`runs/signoff.csv` unchanged by its `--record`), and the via enclosure row
-is run 020's.
+Figures from run 012 (commit c542c0b, `runs/012-release.rst`), on the
+routed layout before the grid via mend, but the rows DRC, LVS and routing
+and via enclosure, which are run 020's on the mended layout (`eco_grid`).
+Run 020's sign-off of the mended layout recorded the same figures as run
+012 (`runs/signoff.csv` unchanged by its `--record`). The release is not
+signed off (section Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -213,7 +204,7 @@ is run 020's.
 | power | peak workload | 37.903 mW (SRAM 20.700 of it estimated) | sign-off power |
 | static IR drop | at most 2.4% at peak | 1.07% VDD, 0.95% VSS | sign-off ir |
 | IR at 1.25 times peak | at most 3% | 1.25% VDD, 1.14% VSS at the stated bump phase | `make ir-report` |
-| DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | sign-off |
+| DRC, LVS, routing | clean | mended layout (run 020): drc pass on the 50 of 247 windows that it reads, at its own draw and at `--seed 37`, lvs pass, routing pass (0 router violations); the routed layout before the mend breaks V7.M7.EN.1 in 67 places | sign-off |
 | via enclosure | 11 nm of M7 beyond each V7 cut, and the deck's other two-opposite-sides rules, over the whole die | 0 of 66,799 V7 cuts missed on the mended layout, no miss on any rule; 67 V7.M7.EN.1 misses on the routed layout before the mend (run 020) | `make check-vias`, `make check-vias-bad` |
 | clock | skew and slew | skew 59 ps, latency 414 ps, clock-pin slew 46.2 ps at TT (limit 60) | sign-off clocks |
 | pins | headers west, decisions east, test and clocks south | held | `make check-floorplan` |
@@ -255,7 +246,8 @@ cases, and the patched bench on release 1.1's final netlist (12 of 12 runs, 941.
 `signoff run signoff/fse_clear.toml --release` on that build, from a
 checkout of 46f004f beside the locked limits, reads `SIGNOFF PASS fse-clear: 31 passed; not applicable: antenna, levels,
 faults` (lock 1 of 1, record 21 of 21, rebuilt 4 of 4, frozen 7 of 7,
-goals 8 of 8).
+goals 8 of 8). That is the routed layout before the grid via mend; the
+final layout, that layout mended, is not signed off (section Status).
 
 Closed in run 014: `equiv`, which run 013 left open on two Toeplitz
 registers of unchanged logic (`u_key_builder.partial_low_3[0]` and `[24]`)
@@ -272,18 +264,22 @@ on it (24 of 24), and `rtl` still proves all 4,732 registers against the
 patched RTL itself.
 
 Not done:
-- no single `make signoff` has rebuilt the releases from an empty build
-  folder, which would take about seven hours for releases 1.0 and 1.1
-  alone. Run
-  014 rebuilt release 1.1 whole and reused release 1.0's stages, which run
-  012 built from an empty folder from the same inputs;
+- no release run has built and judged release 1.1's final, mended layout
+  (section Status). Run 019, the release run of the routed layouts, built
+  release 1.1 from an empty build folder with releases 1.0 and 1.2;
 - the readings beyond the bound and the top level's timing stay as for
   release 1.0, and the top level must time `m_axis_tready`'s hold again
   with release 1.1's models (`doc/integration.rst`, Release 1.1).
 
 ### Release 1.1 targets
 
-Figures from run 014 (commit ff2fa84, `runs/014-clear-equiv.rst`); every figure equals run 013's but the synthesised cells, which now count the equivalence reference.
+Figures from run 014 (commit ff2fa84, `runs/014-clear-equiv.rst`), on the
+routed layout before the grid via mend; every figure equals run 013's but
+the synthesised cells, which now count the equivalence reference. The rows
+DRC, LVS and routing and via enclosure are run 020's on the mended layout
+(`clear_grid`). Run 020's sign-off of the mended layout recorded the same
+figures as run 014 (`runs/signoff.csv` unchanged by its `--record`).
+The release is not signed off (section Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -300,8 +296,8 @@ Figures from run 014 (commit ff2fa84, `runs/014-clear-equiv.rst`); every figure 
 | power | peak workload | 37.920 mW (SRAM 20.700 of it estimated) | sign-off power |
 | static IR drop | at most 2.4% at peak | 1.07% VDD, 0.95% VSS | sign-off ir |
 | IR at 1.25 times peak | at most 3% | 1.25% VDD, 1.14% VSS at the stated bump phase | `make clear-ir-report` |
-| DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | sign-off |
-| via enclosure | as release 1.0 | not measured: run 020 did not reach the mended layout; the routed layout's grid is release 1.0's, drawn by the same script on the same floorplan, so the same 67 V7.M7.EN.1 misses are expected there | `make clear-check-vias` |
+| DRC, LVS, routing | clean | mended layout (run 020): drc pass on the 50 of 247 windows that it reads, at its own draw and at `--seed 37`, lvs pass, routing pass (0 router violations); the routed layout before the mend breaks V7.M7.EN.1 in 67 places | sign-off |
+| via enclosure | as release 1.0 | 0 of 66,799 V7 cuts missed on the mended layout, no miss on any rule; 67 V7.M7.EN.1 misses on the routed layout before the mend (run 020) | `make clear-check-vias`, `make clear-check-vias-bad` |
 | clock | skew and slew | skew 59 ps, latency 414 ps, clock-pin slew 46.2 ps at TT (limit 60) | sign-off clocks |
 | reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF; 0 block shapes on them in the routed layout | `make clear-check-lef`, `clear-check-lef-committed`, `clear-check-floorplan` |
 | reserved-track coupling | setup and hold met with the bus at the bound (2 late, 0 early) | run 014, with the check as it was then: func setup +5.5 ps at the bound (SS); func hold +10.9 ps at the bound (FF); shift hold at the bound +35.4 ps (SS), +11.0 ps (FF), the registers behind the clock gates left out. The restored check has not run on release 1.1's layout | `make clear-coupling` |
@@ -390,12 +386,19 @@ hash-views-commit` and `make hash-layout-image` then wrote `views/1.2` and
 the pictures from that build (commit 97ad9af), and `signoff run
 signoff/fse_hash.toml --release` on it reads `SIGNOFF PASS fse-hash: 30
 passed; not applicable: frozen, antenna, levels, faults` (lock 1 of 1,
-record 22 of 22, rebuilt 4 of 4).
+record 22 of 22, rebuilt 4 of 4). That is the routed layout before the
+grid via mend; the final layout, that layout mended, is not signed off
+(section Status).
 
 ### Release 1.2 targets
 
 Figures from run 019's closing round (the release run, stages of commit
-b6d9889, `runs/019-release-run.rst`).
+b6d9889, `runs/019-release-run.rst`), on the routed layout before the grid
+via mend, but the rows DRC, LVS and routing and via enclosure, which are
+run 020's on the mended layout (`closure_grid`). Run 020's sign-off of the
+mended layout recorded the same figures as run 019 (`runs/signoff.csv`
+unchanged by its `--record`). The release is not signed off (section
+Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -411,8 +414,8 @@ b6d9889, `runs/019-release-run.rst`).
 | power | peak workload | 38.353 mW (SRAM 20.700 of it estimated) | sign-off power |
 | static IR drop | at most 2.4% at peak | 1.08% VDD, 0.92% VSS | sign-off ir |
 | IR at 1.25 times peak | at most 3% | 1.26% VDD, 1.11% VSS at the stated bump phase | `make hash-ir-report` |
-| DRC, LVS, routing | clean | pass, pass, pass (0 router violations) | sign-off |
-| via enclosure | as release 1.0 | not measured: run 020 did not reach the mended layout; the routed layout's grid is release 1.0's, drawn by the same script on the same floorplan, so the same 67 V7.M7.EN.1 misses are expected there | `make hash-check-vias` |
+| DRC, LVS, routing | clean | mended layout (run 020): drc pass on the 50 of 247 windows that it reads, at its own draw and at `--seed 37`, lvs pass, routing pass (0 router violations); the routed layout before the mend breaks V7.M7.EN.1 in 67 places | sign-off |
+| via enclosure | as release 1.0 | 0 of 66,799 V7 cuts missed on the mended layout, no miss on any rule; 67 V7.M7.EN.1 misses on the routed layout before the mend (run 020) | `make hash-check-vias`, `make hash-check-vias-bad` |
 | clock | skew and slew | skew 93 ps, latency 404 ps, clock-pin slew 53.0 ps at TT (limit 60) | sign-off clocks |
 | reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF; 0 block shapes on them in the routed layout | `make hash-check-lef`, `hash-check-lef-committed`, `hash-check-floorplan` |
 | reserved-track coupling | setup and hold met with the bus at the bound (2 late, 0 early) | func setup +2.0 ps (SS), +228.0 ps (FF); func hold +34.3 ps (SS), +10.5 ps (FF); shift hold +34.3 ps (SS), +10.5 ps (FF), 14,978 shift endpoints | `make hash-coupling` |
