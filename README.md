@@ -49,8 +49,7 @@ is not signed off:
 - `release-run`: no `make signoff` from a clean checkout with an empty
   build folder has built the three final layouts and read `SIGNOFF PASS`
   with every own check passing on them. Run 021
-  (`runs/021-release-run.rst`) is that run; it had not ended when this
-  README was last written.
+  (`runs/021-release-run.rst`) is that run, and it has not ended.
 - `drc-via-enclosure`, whose reason starts with `tool:`: the sign-off's drc
   reads a sample of the die's windows (50 of 247), so `make check-vias`
   stands in for the deck's enclosure rules over the whole die. A fault of
@@ -508,8 +507,7 @@ the placed database (`make hash-ci-early`) and the floorplan check (`make
 hash-ci-floorplan`), the coupling report's failing cases (`make
 coupling-bad`), and the via enclosure check on its hand-made layouts (`make
 check-vias-cases`). From a clean clone with an empty HOME it passed 10 of
-10 steps on 84706cb, which adds the via enclosure step (9 of 9 on the
-commits before it, last on 04197d4).
+10 steps on e2bbed8 (22 minutes).
 
 ## Sign-off
 
