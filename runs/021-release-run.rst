@@ -71,7 +71,12 @@ Release  Stage (log)                       Ended       Elapsed
 1.0      5_1_grt                           04:08:32    38:08.77
 1.2      4_1_cts                           04:12:50    45:32.75
 1.2      5_1_grt                           04:57:53    44:39.26
-1.0      5_2_route                         running
+1.0      5_2_route                         06:52:52    2:44:11
+1.0      5_3_fillcell                      06:53:18    0:24.42
+1.0      6_1_fill                          06:54:03    0:22.12
+1.0      6_report                          06:57:09    3:02.06
+1.0      6_1_merge                         06:57:38    0:07.77
+1.0      7_1_eco_coupling                  running
 1.2      5_2_route                         running
 =======  ================================  ==========  ==========
 
@@ -84,17 +89,20 @@ Does the layout repeat?
 Every database that the run has written so far is byte-identical to the
 same stage's in run 020's development build (``sha1sum`` of the ``.odb``):
 ``1_synth``, ``2_1_floorplan``, ``2_4_floorplan_pdn``, ``3_3_place_gp``,
-``3_5_place_dp``, ``4_1_cts`` and ``5_1_grt`` of release 1.0, and
+``3_5_place_dp``, ``4_1_cts``, ``5_1_grt``, ``5_2_route``, ``5_route`` and
+``6_final`` of release 1.0 (and its ``6_final.v`` and ``6_final.def``), and
 ``1_synth``, ``2_4_floorplan_pdn``, ``3_5_place_dp``, ``4_1_cts`` and
 ``5_1_grt`` of release 1.2.
 
 Where the run stood when this record was last written
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 05:42 UTC both flows were in detailed routing: release 1.0's in its
-fourth iteration (916 violations after the third), release 1.2's in its
-first. None of the ECO rounds, mends, checks or sign-off runs of the
-release run had started, so the run has judged nothing yet. The
+At 07:07 UTC release 1.0's flow had written its routed layout
+(``6_final``, 0 violations) and its functional ECO round
+(``7_1_eco_coupling``) was running; release 1.2's detailed routing had
+reached 0 violations and was writing its database. None of the mends,
+checks or sign-off runs of the release run had started, so the run has
+judged nothing yet. The
 invocation goes on until the session ends; its own steps' records are in
 ``build/signoff-steps/20261228-022202``, and the next invocation, from a
 clean checkout with ``build`` linked to the same folder, continues from the
