@@ -29,7 +29,7 @@ mean as a number, read:
 Port budgets counted from             ``m_axis_tready``   ``s_axis_*``
 ====================================  ==================  ===================
 each of the ten registers nearest     -12.8 to -11.3 ps   +42.9 to +44.5 ps
-``u_rss.row_data_5[70]`` (run 010's)  -1.9 ps            +74.5 ps
+``u_rss.row_data_5[70]`` (run 010's)  -1.9 ps             +74.5 ps
 the mean arrival as a number          +12.8 ps            +68.6 ps
 ====================================  ==================  ===================
 
