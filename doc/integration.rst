@@ -16,12 +16,12 @@ from the mended layouts equal the committed ones (run 020).
 
 None of the three releases is signed off on its hand-off GDS. Runs 012,
 014 and 019 signed off the routed layouts, which break V7.M7.EN.1 in 67
-places each. The mended layouts pass the sign-off and the via enclosure
-check over the whole die (run 020), but no release run, one ``make
-signoff`` from a clean checkout with an empty build folder, has yet built
-and judged them, and the sign-off's drc reads only a sample of the die's
-windows, a fault of the command that the via enclosure check stands in
-for. The project's README lists both as open.
+places each. The mended layouts passed the release run 021, one ``make
+signoff`` from a clean checkout with an empty build folder, with every own
+check passing, and the via enclosure check over the whole die; but the
+sign-off's drc reads only a sample of the die's windows, a fault of the
+command that the via enclosure check stands in for, and while that stands
+open the project's README says that the design is not signed off.
 
 Placement
 ---------

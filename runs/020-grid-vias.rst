@@ -166,3 +166,30 @@ on the mended layouts, and ``signoff run --release`` was not run on them.
 These layouts come from a development build that separate invocations of
 ``make`` filled; the release run 021 builds them from an empty folder with
 every check.
+
+Release bars on the mended layouts
+----------------------------------
+
+On 28 December, with signoff 1.6d, on the same development build and from
+a checkout of 9c1bb7a (the root beside the locked limits):
+
+* ``signoff run signoff/fse.toml --only drc`` on ``eco_grid`` at its own
+  draw: drc pass, 3 of 3 items; the note reads "the deck ran on 50 of the
+  die's 247 windows". ``--only`` with ``--release`` is refused ("a release
+  runs every check").
+* ``signoff run NAME.toml --release -j 2`` for the three configurations,
+  one after another at the lowest CPU priority beside the release run 021:
+
+  - ``fse`` (``eco_grid``): ``SIGNOFF PASS fse: 30 passed; not applicable:
+    frozen, antenna, levels, faults``;
+  - ``fse_clear`` (``clear_grid``): ``SIGNOFF PASS fse-clear: 31 passed;
+    not applicable: antenna, levels, faults``;
+  - ``fse_hash`` (``closure_grid``): ``SIGNOFF PASS fse-hash: 30 passed;
+    not applicable: frozen, antenna, levels, faults``.
+
+  ``lock`` and ``record`` passed in each. At the release bars too the drc
+  read 50 of the 247 windows, so the row ``drc-via-enclosure`` of
+  ``signoff/pending`` stands as a fault of the command.
+
+These runs read the development build's layouts; the release run 021's
+final databases are byte-identical to them (run record 021).

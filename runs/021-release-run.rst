@@ -7,7 +7,7 @@ its timing ECO and its grid via mend, release 1.1's functional ECO on
 release 1.0's routed layout and its mend, release 1.2's flow, rounds and
 mend in its patched copy, and the sign-off and every own check on the
 three final layouts. It is the run that the row ``release-run`` of
-``signoff/pending`` waits for. Where one session cannot hold it, the next
+``signoff/pending`` waited for. Where one session cannot hold it, the next
 invocation of ``make signoff``, from a new clean checkout with the same
 build folder, continues from the stages already built, found by the
 content of their inputs.
@@ -94,16 +94,129 @@ same stage's in run 020's development build (``sha1sum`` of the ``.odb``):
 ``1_synth``, ``2_4_floorplan_pdn``, ``3_5_place_dp``, ``4_1_cts`` and
 ``5_1_grt`` of release 1.2.
 
-Where the run stood when this record was last written
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Where the first invocation stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At 07:07 UTC release 1.0's flow had written its routed layout
 (``6_final``, 0 violations) and its functional ECO round
 (``7_1_eco_coupling``) was running; release 1.2's detailed routing had
-reached 0 violations and was writing its database. None of the mends,
-checks or sign-off runs of the release run had started, so the run has
-judged nothing yet. The
-invocation goes on until the session ends; its own steps' records are in
-``build/signoff-steps/20261228-022202``, and the next invocation, from a
-clean checkout with ``build`` linked to the same folder, continues from the
-stages that have ended.
+reached 0 violations. The invocation was stopped at about 07:45 UTC with
+the session, while both releases' functional rounds ran; a stopped round
+writes no database, so the next invocation ran them again from their start.
+
+Second invocation
+-----------------
+
+The same clone, brought to commit 9c1bb7a by a fast-forward
+(``git pull --ff-only``; the commits after 95d3315 change only the README,
+two chapters, the run records, ``runs/runs.csv`` and ``signoff/pending``,
+none of which a stage reads, so no built stage was redone), with
+``build`` still linked to ``/var/cache/release021/build``:
+``SIGNOFF_ARGS=--record nice -n 19 make signoff`` from 07:52:38 UTC on 28
+December, 12 threads; record ``build/signoff-steps/20261228-075238``. The
+same watcher ran beside it and stopped no routing session (each found its
+memory free). Nothing else ran on the machine but the sign-off runs on the
+development build listed in run record 020 (Release bars on the mended
+layouts).
+
+The project's root lies outside the folder that holds the locked limits,
+so release 1.0's sign-off step read ``N/A lock: there is no
+../shared/lock, so nothing was compared``. From about 10:45 UTC that folder was
+linked beside the clone, and the sign-off steps of releases 1.1 and 1.2
+compared the lock (``lock`` passed in both). The locked limits of release
+1.0 were compared by ``signoff run signoff/fse.toml --release`` on the
+development build's mended layout, which is byte-identical to this run's
+(below).
+
+Stages
+~~~~~~
+
+From ``scripts/stage_times.py`` on the run's log folders (the elapsed
+column is the flow's own; '-' where the stage's script prints none), UTC
+on 28 December:
+
+=======  ==========================================  ========  ========
+Release  Stage (log)                                 Ended     Elapsed
+=======  ==========================================  ========  ========
+1.0      ``base/7_1_eco_coupling`` (functional)      08:45:12  -
+1.2      ``base/7_1_eco_coupling`` (functional)      09:18:51  -
+1.0      ``base/7_2_eco`` (timing round)             09:40:25  -
+1.0      ``eco`` report, GDS                         09:45:15  3:53.03
+1.0      ``eco_grid/7_4_eco_grid`` (mend)            09:45:34  -
+1.0      ``eco_grid`` report, GDS                    09:49:41  3:27.69
+1.1      ``clear`` resynthesis (``1_2_yosys``)       10:19:55  1:01.59
+1.2      ``base/7_2_eco`` (shift round)              10:22:53  -
+1.2      ``eco`` report, GDS                         10:29:14  4:58.68
+1.1      ``clear/7_0_clear_patch``                   11:18:11  -
+1.2      ``closure/7_3_closure`` (closing round)     11:35:49  -
+1.2      ``closure`` report, GDS                     11:40:23  3:34.53
+1.2      ``closure_grid/7_4_closure_grid`` (mend)    11:40:43  -
+1.2      ``closure_grid`` report, GDS                11:45:17  3:44.53
+1.1      ``clear/7_1_clear_coupling`` (functional)   12:18:33  -
+1.1      ``clear/7_2_clear_shift`` (shift round)     13:03:28  -
+1.1      ``clear`` report, GDS                       13:07:37  3:20.47
+1.1      ``clear_grid/7_4_clear_grid`` (mend)        13:07:55  -
+1.1      ``clear_grid`` report, GDS                  13:11:25  2:46.57
+=======  ==========================================  ========  ========
+
+Steps
+~~~~~
+
+``scripts/signoff.sh`` keeps each step's command, start, end, log and
+result. Steps, UTC:
+
+============================  ========  ========  ======
+Step                          Start     End       Result
+============================  ========  ========  ======
+``flow`` (release 1.0)        07:52:38  09:49:41  pass
+``hash`` (release 1.2 flow)   07:52:38  11:45:17  pass
+release 1.0's 13 lines        09:49:41  10:46:58  pass
+``clear`` (release 1.1 ECO)   10:18:24  13:11:25  pass
+release 1.1's 15 lines        13:11:25  13:50:04  pass
+release 1.2's 15 lines        13:50:04  14:37:14  pass
+============================  ========  ========  ======
+
+The sign-off steps read:
+
+- release 1.0 (``eco_grid``): ``SIGNOFF PASS fse: 28 passed; not
+  applicable: lock, frozen, antenna, levels, faults, record``;
+- release 1.1 (``clear_grid``): ``SIGNOFF PASS fse-clear: 30 passed; not
+  applicable: antenna, levels, faults, record``;
+- release 1.2 (``closure_grid``): ``SIGNOFF PASS fse-hash: 29 passed; not
+  applicable: frozen, antenna, levels, faults, record``.
+
+``--record`` left ``runs/signoff.csv`` unchanged by all three. The via
+enclosure check passed on each final layout (``VIA ENCLOSURE PASS``, 0 of
+66,799 V7 cuts missed, no miss on any rule) and saw the 67 V7.M7.EN.1
+misses of 66,866 cuts on each routed layout before the mend; the IR
+reports passed; the views built equal ``views/``, ``views/1.1`` and
+``views/1.2`` byte for byte; the scan flush, four-state, SLVT, coupling and
+netlist bench checks, each with its failing case, passed on the mended
+layouts, which they had not read before.
+
+Does the layout repeat?
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every database compared is byte-identical to the same stage's in run 020's
+development build (``sha1sum``): release 1.0's ``eco/7_1_coupling``,
+``eco/6_final`` (``.odb`` and ``.v``) and ``eco_grid/6_final`` (``.odb``
+and ``.v``); release 1.1's ``clear/7_0_patch``, ``clear/6_final`` and
+``clear_grid/6_final`` (``.odb`` and ``.v``); release 1.2's
+``base/6_final``, ``eco/7_1_coupling``, ``closure/6_final`` and
+``closure_grid/6_final`` (``.odb`` and ``.v``). The three final GDS files
+differ from run 020's only in their time stamps: KLayout's ``LayoutDiff``
+finds them identical (and finds the mended and the routed GDS of release
+1.0 different). Release 1.1's resynthesised netlist differs from run 020's
+only in the ``src`` attributes, which name the build folder.
+
+Result
+~~~~~~
+
+The invocation ended at 14:37:14 UTC with ``46 passed, 0 failed``. All 46
+steps passed: the three flows to their final, mended layouts, the
+sign-off of each at ``SIGNOFF PASS``, and every own check with its failing
+case. The release run that the row ``release-run`` of ``signoff/pending``
+waited for is therefore made, and the row is gone. The row
+``drc-via-enclosure`` stands: the sign-off's drc read 50 of the die's 247
+windows in this run too, so the design is not signed off (README,
+Status).

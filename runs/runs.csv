@@ -26,3 +26,4 @@ run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um
 020-grid-vias,84706cb (flow stages of 5df4205),release 1.0 mended (eco_grid): SIGNOFF PASS fse and check-vias 0 missed; releases 1.1 and 1.2 rounds not finished,+12.8 (sign-off func SS; release 1.0),0.00,+11.7 (sign-off FF; release 1.0),0,0 (release 1.0 routing and ECO rounds),n/a,32301
 020-grid-vias (releases 1.1 and 1.2),95d3315 (stages of run 020),releases 1.1 and 1.2 mended (clear_grid; closure_grid): SIGNOFF PASS fse-clear fse-hash and check-vias 0 missed; runs/signoff.csv unchanged,+15.0 (sign-off func SS; release 1.1) / +11.1 (release 1.2),0.00,+12.0 (sign-off FF; release 1.1) / +11.3 (release 1.2),0,0 (release 1.1 rounds; release 1.2 closing round),n/a,32474 / 36976
 021-release-run (first invocation),95d3315,release run of the mended layouts from an empty build folder: release 1.0 routed and in its functional ECO round and release 1.2 finishing detailed routing at 07:07 UTC; not ended; databases so far identical to run 020's,n/a,n/a,n/a,0,0 (release 1.0 routing),n/a,n/a
+021-release-run,95d3315 and 9c1bb7a (documents only between),release run of the mended layouts from an empty build folder in two invocations: 46 of 46 steps pass; SIGNOFF PASS fse fse-clear fse-hash; check-vias 0 missed; databases identical to run 020s,+12.8 / +15.0 / +11.1 (sign-off func SS; releases 1.0 / 1.1 / 1.2),0.00,+11.7 / +12.0 / +11.3 (sign-off FF; releases 1.0 / 1.1 / 1.2),0,0 (routing and every ECO round),n/a,32301 / 32474 / 36976

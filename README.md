@@ -38,41 +38,36 @@ and the hand-off to the top level in `doc/integration.rst`.
 
 ## Status
 
-No release is signed off. Each release's final layout is its routed layout
-with the power grid's vias mended (section Grid via mend): the routed
-layouts that runs 012, 014 and 019 signed off break V7.M7.EN.1 in 67 places
-each, where the grid puts the top cut row of the via arrays between the VSS
-risers and the top M8 strap 9 nm from the risers' end, and the rule asks 11
-nm. Two rows of `signoff/pending` stand, and while either stands the design
-is not signed off:
+The design is not signed off, because one row of `signoff/pending` stands:
+`drc-via-enclosure`, whose reason starts with `tool:`. The sign-off's drc
+reads a sample of the die's windows (50 of 247, at the release bars too),
+so `make check-vias` stands in for the deck's enclosure rules over the
+whole die; a fault of the command leaves the design not signed off.
 
-- `release-run`: no `make signoff` from a clean checkout with an empty
-  build folder has built the three final layouts and read `SIGNOFF PASS`
-  with every own check passing on them. Run 021
-  (`runs/021-release-run.rst`) is that run, and it has not ended.
-- `drc-via-enclosure`, whose reason starts with `tool:`: the sign-off's drc
-  reads a sample of the die's windows (50 of 247), so `make check-vias`
-  stands in for the deck's enclosure rules over the whole die. A fault of
-  the command leaves the design not signed off even after a passing
-  release run.
+Apart from that row, each release meets the requirement's sign-off. Run
+021 (`runs/021-release-run.rst`), one `make signoff` from a clean checkout
+with an empty build folder (commit 95d3315, continued by a second
+invocation at 9c1bb7a after the first was stopped; the commits between
+change documents only), built all three final layouts, the routed layouts
+with the power grid's vias mended (section Grid via mend), and every step
+passed on them:
 
-The mended layouts as run 020 built them (`runs/020-grid-vias.rst`), in a
-development build that separate `make` invocations filled from an empty
-folder (release 1.0 from a checkout of 84706cb, releases 1.1 and 1.2 from
-95d3315, with the flow stages of 5df4205 in both), read:
+| Release | Final layout | Sign-off in run 021 | `--release` (run 020's build, byte-identical databases) | Via enclosure (`make check-vias`) | Views |
+|---|---|---|---|---|---|
+| 1.0 | `eco_grid` | `SIGNOFF PASS fse: 28 passed` (lock not applicable there, see below) | `SIGNOFF PASS fse: 30 passed` | 0 of 66,799 V7 cuts missed, no miss on any rule; 67 V7.M7.EN.1 misses before the mend | equal `views/` |
+| 1.1 | `clear_grid` | `SIGNOFF PASS fse-clear: 30 passed` | `SIGNOFF PASS fse-clear: 31 passed` | as release 1.0 | equal `views/1.1/` |
+| 1.2 | `closure_grid` | `SIGNOFF PASS fse-hash: 29 passed` | `SIGNOFF PASS fse-hash: 30 passed` | as release 1.0 | equal `views/1.2/` |
 
-| Release | Final layout | `signoff run` | Via enclosure (`make check-vias`) | Views against the committed ones |
-|---|---|---|---|---|
-| 1.0 | `eco_grid` | `SIGNOFF PASS fse: 29 passed` | 0 of 66,799 V7 cuts missed, no miss on any rule; 67 V7.M7.EN.1 misses before the mend | byte-identical to `views/` |
-| 1.1 | `clear_grid` | `SIGNOFF PASS fse-clear: 30 passed` | 0 of 66,799 V7 cuts missed, no miss on any rule; 67 V7.M7.EN.1 misses before the mend | byte-identical to `views/1.1/` |
-| 1.2 | `closure_grid` | `SIGNOFF PASS fse-hash: 29 passed` | 0 of 66,799 V7 cuts missed, no miss on any rule; 67 V7.M7.EN.1 misses before the mend | byte-identical to `views/1.2/` |
-
-`--record` left `runs/signoff.csv` unchanged each time, so the recorded
-figures are those of runs 012, 014 and 019, and so are the README's. The
-mend changes neither the netlist nor a signal wire; the checks that read
-only those (scan flush, four-state reset check, SLVT, coupling, netlist
-bench) did not run on the mended layouts, and `signoff run --release` has
-not been run on them.
+The routed layouts before the mend, which runs 012, 014 and 019 signed off,
+break V7.M7.EN.1 in 67 places each: the grid puts the top cut row of the
+via arrays between the VSS risers and the top M8 strap 9 nm from the
+risers' end, and the rule asks 11 nm. In run 021 the project's root lay
+where the locked limits could not be found, so release 1.0's sign-off step
+compared no locked limit (`lock` not applicable); the `--release` runs,
+made from a root beside them on run 020's build, compared them, and run
+021's final databases and netlists are byte-identical to that build's.
+`--record` left `runs/signoff.csv` unchanged, so the recorded figures are
+those of runs 012, 014 and 019, and so are the README's.
 
 ## Grid via mend
 
@@ -110,8 +105,10 @@ row `drc-via-enclosure`, whose reason starts with `tool:`.
 ### Release 1.0
 
 Run 012 signed off release 1.0's routed layout, before the grid via mend.
-Its final layout is that layout with the grid vias mended, which is not
-signed off (section Status). Its sources,
+Its final layout is that layout with the grid vias mended, which the
+release run 021 built and judged (`SIGNOFF PASS fse`, every own check
+passing); the design is not signed off while the tool row of section Status
+stands. Its sources,
 views and constraints are those of
 commit c542c0b, on which the clean-checkout run below was made; commit
 ad5978e adds that run's figures file (`runs/signoff.csv`) and layout
@@ -185,10 +182,10 @@ same again, with the same figures: `SIGNOFF PASS fse: 28 passed`, and
 
 Figures from run 012 (commit c542c0b, `runs/012-release.rst`), on the
 routed layout before the grid via mend, but the rows DRC, LVS and routing
-and via enclosure, which are run 020's on the mended layout (`eco_grid`).
-Run 020's sign-off of the mended layout recorded the same figures as run
-012 (`runs/signoff.csv` unchanged by its `--record`). The release is not
-signed off (section Status).
+and via enclosure, which are those of runs 020 and 021 on the mended layout (`eco_grid`).
+The sign-offs of the mended layout in runs 020 and 021 recorded the same
+figures as run 012 (`runs/signoff.csv` unchanged by their `--record`). The
+release is not signed off while the tool row of section Status stands.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -203,8 +200,8 @@ signed off (section Status).
 | power | peak workload | 37.903 mW (SRAM 20.700 of it estimated) | sign-off power |
 | static IR drop | at most 2.4% at peak | 1.07% VDD, 0.95% VSS | sign-off ir |
 | IR at 1.25 times peak | at most 3% | 1.25% VDD, 1.14% VSS at the stated bump phase | `make ir-report` |
-| DRC, LVS, routing | clean | mended layout (run 020): drc pass on the 50 of 247 windows that it reads, at its own draw and at `--seed 37`, lvs pass, routing pass (0 router violations); the routed layout before the mend breaks V7.M7.EN.1 in 67 places | sign-off |
-| via enclosure | 11 nm of M7 beyond each V7 cut, and the deck's other two-opposite-sides rules, over the whole die | 0 of 66,799 V7 cuts missed on the mended layout, no miss on any rule; 67 V7.M7.EN.1 misses on the routed layout before the mend (run 020) | `make check-vias`, `make check-vias-bad` |
+| DRC, LVS, routing | clean | mended layout (runs 020 and 021, the same database): drc pass on the 50 of 247 windows that it reads, at its own draw and at `--seed 37`, lvs pass, routing pass (0 router violations); the routed layout before the mend breaks V7.M7.EN.1 in 67 places | sign-off |
+| via enclosure | 11 nm of M7 beyond each V7 cut, and the deck's other two-opposite-sides rules, over the whole die | 0 of 66,799 V7 cuts missed on the mended layout, no miss on any rule; 67 V7.M7.EN.1 misses on the routed layout before the mend (runs 020 and 021) | `make check-vias`, `make check-vias-bad` |
 | clock | skew and slew | skew 59 ps, latency 414 ps, clock-pin slew 46.2 ps at TT (limit 60) | sign-off clocks |
 | pins | headers west, decisions east, test and clocks south | held | `make check-floorplan` |
 | reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF | `make check-lef`, `make check-lef-committed` |
@@ -246,7 +243,8 @@ cases, and the patched bench on release 1.1's final netlist (12 of 12 runs, 941.
 checkout of 46f004f beside the locked limits, reads `SIGNOFF PASS fse-clear: 31 passed; not applicable: antenna, levels,
 faults` (lock 1 of 1, record 21 of 21, rebuilt 4 of 4, frozen 7 of 7,
 goals 8 of 8). That is the routed layout before the grid via mend; the
-final layout, that layout mended, is not signed off (section Status).
+final layout, that layout mended, passed the release run 021 (section
+Status).
 
 Closed in run 014: `equiv`, which run 013 left open on two Toeplitz
 registers of unchanged logic (`u_key_builder.partial_low_3[0]` and `[24]`)
@@ -263,9 +261,6 @@ on it (24 of 24), and `rtl` still proves all 4,732 registers against the
 patched RTL itself.
 
 Not done:
-- no release run has built and judged release 1.1's final, mended layout
-  (section Status). Run 019, the release run of the routed layouts, built
-  release 1.1 from an empty build folder with releases 1.0 and 1.2;
 - the readings beyond the bound and the top level's timing stay as for
   release 1.0, and the top level must time `m_axis_tready`'s hold again
   with release 1.1's models (`doc/integration.rst`, Release 1.1).
@@ -275,10 +270,10 @@ Not done:
 Figures from run 014 (commit ff2fa84, `runs/014-clear-equiv.rst`), on the
 routed layout before the grid via mend; every figure equals run 013's but
 the synthesised cells, which now count the equivalence reference. The rows
-DRC, LVS and routing and via enclosure are run 020's on the mended layout
-(`clear_grid`). Run 020's sign-off of the mended layout recorded the same
-figures as run 014 (`runs/signoff.csv` unchanged by its `--record`).
-The release is not signed off (section Status).
+DRC, LVS and routing and via enclosure are those of runs 020 and 021 on the mended layout
+(`clear_grid`). The sign-offs of the mended layout in runs 020 and 021 recorded the same
+figures as run 014 (`runs/signoff.csv` unchanged by their `--record`). The
+release is not signed off while the tool row of section Status stands.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -295,8 +290,8 @@ The release is not signed off (section Status).
 | power | peak workload | 37.920 mW (SRAM 20.700 of it estimated) | sign-off power |
 | static IR drop | at most 2.4% at peak | 1.07% VDD, 0.95% VSS | sign-off ir |
 | IR at 1.25 times peak | at most 3% | 1.25% VDD, 1.14% VSS at the stated bump phase | `make clear-ir-report` |
-| DRC, LVS, routing | clean | mended layout (run 020): drc pass on the 50 of 247 windows that it reads, at its own draw and at `--seed 37`, lvs pass, routing pass (0 router violations); the routed layout before the mend breaks V7.M7.EN.1 in 67 places | sign-off |
-| via enclosure | as release 1.0 | 0 of 66,799 V7 cuts missed on the mended layout, no miss on any rule; 67 V7.M7.EN.1 misses on the routed layout before the mend (run 020) | `make clear-check-vias`, `make clear-check-vias-bad` |
+| DRC, LVS, routing | clean | mended layout (runs 020 and 021, the same database): drc pass on the 50 of 247 windows that it reads, at its own draw and at `--seed 37`, lvs pass, routing pass (0 router violations); the routed layout before the mend breaks V7.M7.EN.1 in 67 places | sign-off |
+| via enclosure | as release 1.0 | 0 of 66,799 V7 cuts missed on the mended layout, no miss on any rule; 67 V7.M7.EN.1 misses on the routed layout before the mend (runs 020 and 021) | `make clear-check-vias`, `make clear-check-vias-bad` |
 | clock | skew and slew | skew 59 ps, latency 414 ps, clock-pin slew 46.2 ps at TT (limit 60) | sign-off clocks |
 | reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF; 0 block shapes on them in the routed layout | `make clear-check-lef`, `clear-check-lef-committed`, `clear-check-floorplan` |
 | reserved-track coupling | setup and hold met with the bus at the bound (2 late, 0 early) | run 014, with the check as it was then: func setup +5.5 ps at the bound (SS); func hold +10.9 ps at the bound (FF); shift hold at the bound +35.4 ps (SS), +11.0 ps (FF), the registers behind the clock gates left out. The restored check has not run on release 1.1's layout | `make clear-coupling` |
@@ -386,18 +381,18 @@ the pictures from that build (commit 97ad9af), and `signoff run
 signoff/fse_hash.toml --release` on it reads `SIGNOFF PASS fse-hash: 30
 passed; not applicable: frozen, antenna, levels, faults` (lock 1 of 1,
 record 22 of 22, rebuilt 4 of 4). That is the routed layout before the
-grid via mend; the final layout, that layout mended, is not signed off
-(section Status).
+grid via mend; the final layout, that layout mended, passed the release
+run 021 (section Status).
 
 ### Release 1.2 targets
 
 Figures from run 019's closing round (the release run, stages of commit
 b6d9889, `runs/019-release-run.rst`), on the routed layout before the grid
 via mend, but the rows DRC, LVS and routing and via enclosure, which are
-run 020's on the mended layout (`closure_grid`). Run 020's sign-off of the
-mended layout recorded the same figures as run 019 (`runs/signoff.csv`
-unchanged by its `--record`). The release is not signed off (section
-Status).
+those of runs 020 and 021 on the mended layout (`closure_grid`). The sign-offs of the
+mended layout in runs 020 and 021 recorded the same figures as run 019
+(`runs/signoff.csv` unchanged by their `--record`). The release is not
+signed off while the tool row of section Status stands.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -413,8 +408,8 @@ Status).
 | power | peak workload | 38.353 mW (SRAM 20.700 of it estimated) | sign-off power |
 | static IR drop | at most 2.4% at peak | 1.08% VDD, 0.92% VSS | sign-off ir |
 | IR at 1.25 times peak | at most 3% | 1.26% VDD, 1.11% VSS at the stated bump phase | `make hash-ir-report` |
-| DRC, LVS, routing | clean | mended layout (run 020): drc pass on the 50 of 247 windows that it reads, at its own draw and at `--seed 37`, lvs pass, routing pass (0 router violations); the routed layout before the mend breaks V7.M7.EN.1 in 67 places | sign-off |
-| via enclosure | as release 1.0 | 0 of 66,799 V7 cuts missed on the mended layout, no miss on any rule; 67 V7.M7.EN.1 misses on the routed layout before the mend (run 020) | `make hash-check-vias`, `make hash-check-vias-bad` |
+| DRC, LVS, routing | clean | mended layout (runs 020 and 021, the same database): drc pass on the 50 of 247 windows that it reads, at its own draw and at `--seed 37`, lvs pass, routing pass (0 router violations); the routed layout before the mend breaks V7.M7.EN.1 in 67 places | sign-off |
+| via enclosure | as release 1.0 | 0 of 66,799 V7 cuts missed on the mended layout, no miss on any rule; 67 V7.M7.EN.1 misses on the routed layout before the mend (runs 020 and 021) | `make hash-check-vias`, `make hash-check-vias-bad` |
 | clock | skew and slew | skew 93 ps, latency 404 ps, clock-pin slew 53.0 ps at TT (limit 60) | sign-off clocks |
 | reserved M7 tracks | every third track free | 957 corridors open in the LEF and the committed LEF; 0 block shapes on them in the routed layout | `make hash-check-lef`, `hash-check-lef-committed`, `hash-check-floorplan` |
 | reserved-track coupling | setup and hold met with the bus at the bound (2 late, 0 early) | func setup +2.0 ps (SS), +228.0 ps (FF); func hold +34.3 ps (SS), +10.5 ps (FF); shift hold +34.3 ps (SS), +10.5 ps (FF), 14,978 shift endpoints | `make hash-coupling` |
